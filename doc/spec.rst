@@ -1,0 +1,226 @@
+.. ===========================================================================
+.. spec.rst: block specification, floorplan and clocking of bev_gather
+.. ===========================================================================
+
+==================================
+sungrebe-bev block specification
+==================================
+
+1. Design
+=========
+
+``bev_gather`` is the bird's-eye-view feature gather unit of a driver-assist
+SoC. It sits beside the vision DSP, in ASAP7, with a 1.06 GHz core clock. A
+stream of grid cells comes in, and for every camera that may see a cell the
+unit projects the cell's eight pillar points into that camera's image, reads
+a bilinear 2x2 footprint of 16-channel INT8 features for each point that
+lands inside the image, and averages the valid samples into one 128-bit
+feature cell for the BEV encoder.
+
+The unit has two levels. The top, ``bev_gather``, holds the cell front end,
+the projection lanes, the tile directory and its park store, the crossbar,
+the accumulator and the configuration ring. Four instances (``u_bank0`` to
+``u_bank3``) of one hardened partition, ``bev_bank``, hold the tile pixels
+and do the blending. The ports, the formats and the arithmetic are given
+exactly in the interface specification, which this document does not
+repeat.
+
+The sizing parameter is ``LANES``, the number of sample lanes. It is 2, so a
+cell that two cameras see takes 8 cycles when its tiles are resident and the
+cameras' bank masks are disjoint.
+
+2. Units
+========
+
+The top contains the following units, in data-flow order.
+
+.. table:: Units of the top level
+
+   ==================  ===================================================================
+   Unit                Function
+   ==================  ===================================================================
+   ``cell_front``      Accepts cells, allocates an accumulator context, hands the cell's
+                       cameras to the lanes, computes the world coordinates of each point
+   ``proj_lane`` x 2   Matrix step, exact depth reciprocal, bounds tests, tile and
+                       footprint, with a mod-3 residue check on every multiplier
+   ``residue_check``   Two-rail checker tree over all residue checks, sticky alarm pair
+   ``tile_dir``        16-slot fully associative directory, reference counts, victim
+                       choice within the camera's bank mask, miss requests
+   ``fill_ctrl``       Fill beat reception, tag and epoch check, shared fill bus
+   ``park_store``      Four park RAMs, one region of 32 entries for each slot, replay
+   ``xbar``            Lane request registers to bank ports, returns to the lanes
+   ``accum``           Eight cell contexts, channel sums, in-order normalization
+   ``cfg_ring``        Ring node, shadow registers, commit handshake, active copy
+   ==================  ===================================================================
+
+The partition ``bev_bank`` contains the registered request and fill ports,
+four 256x128 RAMs (one for each pixel parity), the footprint rotation, the
+16-channel blend and the registered return port. It is a fixed-latency
+pipeline with no back-pressure. The top never sends a fill beat and a
+request to one bank in the same cycle.
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``bank_ram``,
+``park_ram``, ``clock_gate`` and ``sync_cell``. The kit's behavioural models
+of both RAMs are not used, because ``fakeram_256x128``'s ORs each write into
+the old word and ``fakeregfile_128x64``'s has the wrong ports. The project's
+own models stand in ``rtl/macros/``.
+
+3. Memories
+===========
+
+The memories are the kit's abstract RAM macros. Their Liberty views are
+typical-only, so every timing figure that involves them is an estimate.
+
+.. table:: Memories
+
+   ======================  ===========  =====  ====================================================
+   Memory                  Macro        Count  Organisation
+   ======================  ===========  =====  ====================================================
+   Tile pixels             256 x 128    16     4 a bank; RAM p = 2 y[0] + x[0]; word = slot 64 +
+                                               (y >> 1) 8 + (x >> 1); one word is one pixel
+   Parked samples          128 x 64     4      one a bank, at the top; 32 entries for each of the
+                                               bank's four slots
+   ======================  ===========  =====  ====================================================
+
+4. Latency
+==========
+
+The latency from a lane request register to the accumulator input is the
+same for every bank, because each bank's request and return paths hold the
+same registers.
+
+.. table:: Request-to-accumulator pipeline
+
+   ====  ========================================  =====
+   Edge  Register                                  Level
+   ====  ========================================  =====
+   0     Lane request register                     top
+   1     Crossbar bank request register            top
+   2     Bank input register                       bank
+   3     RAM address and data captured             bank
+   4     Rotated footprint register                bank
+   5     Weighted products                         bank
+   6     Blended sum, bank output register         bank
+   7     Crossbar return register                  top
+   8     Accumulator input register                top
+   ====  ========================================  =====
+
+This is 8 cycles against the specification's limit of 9. The spare cycle is
+kept for closure and would be spent on every bank alike.
+
+The wire between the crossbar registers and the far bank's pins is the
+longest in the design. The far bank's pin group lies about 250 um from the
+crossbar, which an M7 wire covers in well under one cycle at the slow
+corner, so each boundary hop keeps a full register at both ends.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+``core_clk`` runs at 943 ps and ``ring_clk`` at 5 ns, asynchronous to each
+other. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns.
+
+5.2 Resets
+----------
+
+Each reset is sampled by a two-stage synchronizer in its own domain, on
+assertion and on release. Every flop outside the synchronizers uses a
+synchronous reset or none, since no ASAP7 scan flop has an asynchronous
+one. Each ready output of an input interface is gated by the synchronized
+reset, so no port accepts a transfer while its domain is in reset.
+``test_mode`` bypasses the synchronizers and enables every clock gate
+through its test input. Each bank's reset pin is driven by a top register.
+The minimum reset length is 4 cycles of the reset's own clock (interface
+specification, section 2.1).
+
+The fill epoch is the one state that a core reset must not clear. It is an
+8-bit count in flops without reset, advanced at the end of every core
+reset.
+
+5.3 Crossings
+-------------
+
+The only crossings are the configuration commit and the two reset inputs.
+The commit is a four-phase level handshake: the ring raises a request over
+held shadow registers, the core copies the shadow registers in one cycle at
+a cell boundary while the request is high and its acknowledge low, and each
+side's reset returns only its own signal to 0. The request and acknowledge
+pass through two-stage synchronizers, and the shadow registers are sampled
+only under the synchronized request. Each crossing is bounded by
+``set_max_delay`` of one destination period.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The die is L-shaped, because the vision DSP takes the upper-right quarter of
+the bounding rectangle. Its two notch edges carry no pins.
+
+* The west arm holds a stack of three banks: ``u_bank0`` at the top (the
+  far bank), ``u_bank1``, and ``u_bank2`` at the bottom. ``u_bank3`` sits in
+  the south-east quadrant, mirrored about the vertical axis. No bank is
+  rotated.
+* The top's own logic lies in a south strip. Its west part brings the
+  west-edge tile ports in and holds the crossbar registers of ``u_bank0`` to
+  ``u_bank2``. Its east part, under ``u_bank3``, holds the lanes, the
+  directory, the park RAMs, the accumulator and the ring node over their
+  south-edge pins.
+* Top wires to ``u_bank1`` and ``u_bank0`` rise on M7 straight over the
+  banks below them and come down in the channels between the stacked banks
+  onto their pins. M7 is vertical and is the top's only layer over a bank.
+
+6.2 Bank pins and channels
+--------------------------
+
+The bank's pins are on the south edge of its master, on M5, in one group at
+the east end, three M7 tracks (0.192 um) apart. About 560 signals take about
+108 um of the edge. The stacked banks are offset from each other by one M7
+track, so the wires of ``u_bank0`` and ``u_bank1`` pass over the banks below
+on the two tracks between each lower bank's own pins, and drop straight
+onto their pins in the channel. A channel therefore needs room only for the
+via stacks from M7 to the M5 pins and for the top's own cells in it, and is
+kept at 12 um or less.
+
+6.3 Utilization
+---------------
+
+Utilization counts standard cells (taps included, fill and decap left out)
+and macros over the core area. At the top the core is the L-shaped area,
+and each bank counts with its own contents. The targets are 54% in the bank
+and 53% at the top. The quadrant beside the notch leaves about half a bank
+of top area whatever the stack, so the top falls short of its target. That
+shortfall is a known miss of the floorplan and is recorded with its figure.
+
+7. Power
+========
+
+The bank's grid uses M1 and M2 rails and M5 and M6 straps, and its power
+pins are its M6 straps. The top adds M7 straps, which land on the bank's M6
+pins, and an M8 and M9 mesh. The static IR-drop limit of 3% per rail is
+shared as 1% in the bank and 2% at the top, since the two drops add. The RAM
+power is taken as 5 mW for each 256 x 128 RAM and 3 mW for each 128 x 64
+RAM; both figures are estimates.
+
+8. Test
+=======
+
+Scan chains have at most 1,000 flops, each on one clock domain, and shift at
+10 ns. ASAP7's scan flop has only an inverted output, so chains invert. The
+bank has 4 chains and the top's own logic 12, which the scan ports of the
+RTL already carry. Each bank's chains reach their own top-level scan ports.
+``scan_en`` and ``test_mode`` are never registered, and ``scan_en`` reaches
+the scan flops through a buffer tree.
+
+9. Verification
+===============
+
+A Python reference model (``model/``) implements the interface
+specification bit for bit. The self-checking top-level testbench carries its
+own scoreboard, which one of its runs checks against vectors from the model.
+The directory, fill, park and replay rules were model-checked before their
+RTL was written (``formal/``).
