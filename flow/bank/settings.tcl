@@ -1,0 +1,69 @@
+# ============================================================================
+# settings.tcl: floorplan, grid and scan settings of bev_bank
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set utilization_target  54.0
+set core_margin         1.08
+set tap_distance        25.0
+set row_pair            0.54
+set place_density       0.60
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# RAM p holds pixel parity p = 2 y[0] + x[0]. The x-even RAMs (0, 2) face
+# the west column and the x-odd RAMs (1, 3) the east one, so each column
+# takes one half of the fill beat.
+set ram_masters         {fakeram_256x128}
+set ram_order           {0 2 1 3}
+set ram_orients         {MY R0 MY R0}
+set ram_halo            {2.16 1.08}
+set column_min          14.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# One pin every three M7 tracks, so that the three stacked copies at the
+# top reach their pins on interleaved tracks.
+set pin_layer           M5
+set pin_pitch           0.192
+set pin_length          0.240
+set pin_clearance       2.16
+set pin_edges           {south {*}}
+set pin_layers          {M5}
+
+# ----------------------------------------------------------------------------
+# Grid and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers       {M2 M6}
+set allowed_layers      {M1 M6}
+set supply_pin_layer    M6
+set strap_pitch         5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_ports          {0 1 2 3}
+set chain_limit         1000
+set clock_ports         {core_clk}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *_SL}
+set tap_master          TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+set listed_misses       [dict create]

@@ -1,0 +1,19 @@
+# ============================================================================
+# detail_place.tcl: repair and legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 8_scan_stitch
+
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
+
+# The scan enable reaches every scan flop, so it gets its buffer tree here.
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage 9_detail_place

@@ -1,0 +1,80 @@
+# ============================================================================
+# report.tcl: placed timing at SS and the placed DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 9_detail_place
+
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+check_endpoints
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 > $reports/placed_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+report_checks -unconstrained -path_delay max -format end > $reports/placed_endpoints.rpt
+
+# The timer's own unit is the second.
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set counts [dict create cells 0 slvt 0 scan 0 gates 0 taps 0]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  dict incr counts cells
+  if {[string match *_SL $name]} { dict incr counts slvt }
+  if {[string match SDFH* $name]} { dict incr counts scan }
+  if {[string match ICG* $name]} { dict incr counts gates }
+  if {[string match TAPCELL* $name]} { dict incr counts taps }
+}
+
+set core_area [core_area_um2]
+
+set summary [open $reports/placed_summary.txt w]
+foreach {label value} [list \
+    "worst setup slack (ps)"  [format %.1f $worst] \
+    "total negative slack (ps)" [format %.1f $total] \
+    "cells"                   [dict get $counts cells] \
+    "scan flops"              [dict get $counts scan] \
+    "clock gates"             [dict get $counts gates] \
+    "taps"                    [dict get $counts taps] \
+    "SLVT share (%)"          [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]] \
+    "cell area (um2)"         [format %.1f $cell_area] \
+    "macro area (um2)"        [format %.1f $macro_area] \
+    "core area (um2)"         [format %.1f $core_area]] {
+  puts [format "%-28s %12s" $label $value]
+  puts $summary [format "%-28s %12s" $label $value]
+}
+close $summary
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_def $build_dir/placed.def
+if {$level eq "bev_bank"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/bev_bank.lef
+  write_timing_model -library_name bev_bank -cell_name bev_bank $build_dir/bev_bank.lib
+}

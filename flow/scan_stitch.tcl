@@ -1,0 +1,343 @@
+# ============================================================================
+# scan_stitch.tcl: scan chains ordered by placed location
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 7_global_place
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Net tracing
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to
+# the port that drives it.
+proc clock_source {net} {
+  global clock_memo
+  set start [$net getName]
+  if {[info exists clock_memo($start)]} {
+    return $clock_memo($start)
+  }
+  set source ""
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match *dbBTerm* $driver]} {
+      set source [$driver getName]
+      break
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set net [$clock_pin getNet]
+    } else {
+      set inputs [input_pins $inst]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  set clock_memo($start) $source
+  return $source
+}
+
+# Follows a data net back through buffers and inverters to a flop.
+proc data_source_flop {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set inputs [input_pins $inst]
+    if {[llength $inputs] != 1} {
+      return NULL
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+# Flops whose D a net reaches through buffers and inverters.
+proc fanout_flops {net} {
+  set flops {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend flops $inst
+          }
+        } elseif {[llength [input_pins $inst]] == 1} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock
+# ----------------------------------------------------------------------------
+
+array set domain_flops {}
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {[lsearch -exact $clock_ports $clock] < 0} {
+    error "[$inst getName] is clocked from '$clock', not from a clock port"
+  }
+  lappend domain_flops($clock) $inst
+  dict set domain_of [$inst getName] $clock
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# A first stage takes its D from another clock's flop. It is kept just ahead
+# of the flop that its output feeds, so that no chain ends on it and its
+# output feeds the second stage alone.
+set follower [dict create]
+foreach clock [array names domain_flops] {
+  foreach inst $domain_flops($clock) {
+    set source [data_source_flop [[$inst findITerm D] getNet]]
+    if {$source eq "NULL" || ![dict exists $domain_of [$source getName]]} {
+      continue
+    }
+    if {[dict get $domain_of [$source getName]] eq $clock} {
+      continue
+    }
+    set second [fanout_flops [[$inst findITerm QN] getNet]]
+    if {[llength $second] != 1} {
+      error "synchronizer [$inst getName] feeds [llength $second] flops"
+    }
+    dict set follower [$inst getName] $second
+  }
+}
+set seconds {}
+dict for {first second} $follower {
+  lappend seconds [$second getName]
+}
+puts "Synchronizer first stages: [dict size $follower]"
+
+# ----------------------------------------------------------------------------
+# Chain count per clock
+# ----------------------------------------------------------------------------
+
+set chain_total [llength $scan_ports]
+set plan {}
+set fixed 0
+foreach clock $clock_ports {
+  if {![info exists domain_flops($clock)] || $clock eq [lindex $clock_ports 0]} {
+    continue
+  }
+  set count [expr {int(ceil([llength $domain_flops($clock)] / double($chain_limit)))}]
+  lappend plan $clock $count
+  incr fixed $count
+}
+set main_clock [lindex $clock_ports 0]
+set main_count [expr {$chain_total - $fixed}]
+if {$main_count * $chain_limit < [llength $domain_flops($main_clock)]} {
+  error "[llength $domain_flops($main_clock)] $main_clock flops do not fit $main_count chains"
+}
+set plan [linsert $plan 0 $main_clock $main_count]
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+proc flop_x {inst} { return [lindex [$inst getLocation] 0] }
+proc flop_y {inst} { return [lindex [$inst getLocation] 1] }
+
+proc by_x {a b} { return [expr {[flop_x $a] - [flop_x $b]}] }
+proc by_y {a b} { return [expr {[flop_y $a] - [flop_y $b]}] }
+
+# Each clock's flops are cut into vertical slabs of equal count, one per
+# chain. A chain snakes through its slab in bands of a few rows, from south
+# to north, so that it starts and ends near the south-edge scan ports.
+proc order_slab {flops band} {
+  set order {}
+  set remaining [lsort -command by_y $flops]
+  set forward 1
+  while {[llength $remaining] > 0} {
+    set limit [expr {[flop_y [lindex $remaining 0]] + $band}]
+    set row {}
+    while {[llength $remaining] > 0 && [flop_y [lindex $remaining 0]] < $limit} {
+      lappend row [lindex $remaining 0]
+      set remaining [lrange $remaining 1 end]
+    }
+    set row [lsort -command by_x $row]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    set order [concat $order $row]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+set band [dbu 5.4]
+set chains {}
+foreach {clock count} $plan {
+  set units {}
+  foreach inst $domain_flops($clock) {
+    if {[lsearch -exact $seconds [$inst getName]] < 0} {
+      lappend units $inst
+    }
+  }
+  set units [lsort -command by_x $units]
+  set total [llength $domain_flops($clock)]
+  set per_chain [expr {int(ceil($total / double($count)))}]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slab {}
+    set size 0
+    while {$start < [llength $units] && $size < $per_chain} {
+      set unit [lindex $units $start]
+      lappend slab $unit
+      incr size [expr {[dict exists $follower [$unit getName]] ? 2 : 1}]
+      incr start
+    }
+    set flops {}
+    foreach unit [order_slab $slab $band] {
+      lappend flops $unit
+      if {[dict exists $follower [$unit getName]]} {
+        lappend flops [dict get $follower [$unit getName]]
+      }
+    }
+    lappend chains [list $clock $flops]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan outputs leave synthesis driven by a constant through port
+# buffers. The input of the buffer nearest the constant is moved to the
+# chain's last flop, and a tie cell left without loads is removed.
+proc drive_output {port_name net} {
+  set load_net [port_net $port_name]
+  while {1} {
+    set driver [net_driver $load_net]
+    if {$driver eq "NULL"} {
+      [[ord::get_db_block] findBTerm $port_name] disconnect
+      [[ord::get_db_block] findBTerm $port_name] connect $net
+      return
+    }
+    set inst [$driver getInst]
+    set inputs [input_pins $inst]
+    if {[llength $inputs] == 0} {
+      [[ord::get_db_block] findBTerm $port_name] disconnect
+      [[ord::get_db_block] findBTerm $port_name] connect $net
+      remove_if_unloaded $inst
+      return
+    }
+    set upstream [[lindex $inputs 0] getNet]
+    set upstream_driver [net_driver $upstream]
+    if {$upstream_driver ne "NULL" && ![string match *dbBTerm* $upstream_driver] \
+          && [llength [input_pins [$upstream_driver getInst]]] == 0} {
+      set tie [$upstream_driver getInst]
+      [lindex $inputs 0] disconnect
+      [lindex $inputs 0] connect $net
+      remove_if_unloaded $tie
+      return
+    }
+    set load_net $upstream
+  }
+}
+
+proc remove_if_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+set report [open $build_dir/reports/scan_chains.txt w]
+foreach port $scan_ports chain $chains {
+  lassign $chain clock flops
+  set net [port_net "scan_in\[$port\]"]
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  drive_output "scan_out\[$port\]" $net
+  puts [format "Chain %2d: %-9s %4d flops" $port $clock [llength $flops]]
+  puts $report "chain $port $clock [llength $flops]"
+  foreach flop $flops {
+    puts $report "  [$flop getName]"
+  }
+}
+close $report
+
+save_stage 8_scan_stitch
