@@ -1,0 +1,100 @@
+# ============================================================================
+# macros.tcl: bank stack, mirrored bank and park RAMs of bev_gather
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+open_stage 2_pins
+
+set block       [ord::get_db_block]
+set die         [$block getDieArea]
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+set half_height [expr {$die_height / 2}]
+set strip       [floorplan_figure west_strip]
+set stack_west  [floorplan_figure stack_west]
+
+set bank_master [[ord::get_db] findMaster bev_bank]
+set bank_width  [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+proc place_fixed {name x y orient} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  puts [format "%-22s %-3s at %9.3f %9.3f" $name $orient $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Bank stack
+# ----------------------------------------------------------------------------
+
+# u_bank2 sits on the west strip, u_bank1 and u_bank0 above it across the
+# channels. Each is one M7 track east of the bank below, so that the wires
+# to the upper banks pass between the lower banks' pins.
+set y [expr {$core_margin + $strip}]
+set x $stack_west
+foreach name {u_bank2 u_bank1 u_bank0} {
+  place_fixed $name $x $y R0
+  set y [expr {$y + $bank_height + $channel}]
+  set x [expr {$x + $stack_step}]
+}
+
+# u_bank3 is mirrored so that its pin group faces the inner corner of the
+# L, and lies flush with the east edge and under the notch. Its mirrored
+# pins land on the same M7 and M5 tracks as u_bank2's.
+set pin_offset [expr {fmod(0.028 - $bank_width, 0.192) + 0.192}]
+set east_x [expr {$die_width - $core_margin - $bank_width}]
+set east_x [expr {$east_x - fmod($east_x - $pin_offset + 0.192 * 1000, 0.192)}]
+place_fixed u_bank3 $east_x [expr {$half_height - $core_margin - $bank_height}] MY
+
+# ----------------------------------------------------------------------------
+# Park RAMs
+# ----------------------------------------------------------------------------
+
+# Two columns of two in the south-east corner, pin edges west. The east
+# column's pins face rows one column wide; the west column's face the
+# east part of the strip. Bases on the 0.048 um grid put the pins on M4
+# tracks.
+set parks [instances_of [lindex $ram_masters 0]]
+set park_master [[lindex $parks 0] getMaster]
+set park_width  [um [$park_master getWidth]]
+set park_height [um [$park_master getHeight]]
+lassign $ram_halo park_halo_x park_halo_y
+
+set east_column [expr {$die_width - $core_margin - $park_width}]
+set west_column [expr {$east_column - $column_min - 2 * $park_halo_x - $park_width}]
+set base [expr {ceil(($core_margin) / 0.048) * 0.048}]
+set rows [list $base [expr {ceil(($base + $park_height + 2 * $park_halo_y) / 0.048) * 0.048}]]
+foreach inst $parks x [list $west_column $west_column $east_column $east_column] \
+        y [list [lindex $rows 0] [lindex $rows 1] [lindex $rows 0] [lindex $rows 1]] {
+  place_fixed [$inst getName] $x $y R0
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Row pieces too short for a tap of their own are dropped.
+cut_rows -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1] -row_min_width 14.0
+
+# The channels between stacked banks stay plain: their rows are removed,
+# so that only the M7 wires and their drops onto the pins use them.
+set stack_boxes {}
+foreach name {u_bank2 u_bank1 u_bank0} {
+  lappend stack_boxes [[$block findInst $name] getBBox]
+}
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach lower [lrange $stack_boxes 0 1] upper [lrange $stack_boxes 1 2] {
+    if {[$box yMin] >= [$lower yMax] && [$box yMax] <= [$upper yMin] &&
+        [$box xMax] > [$lower xMin] && [$box xMin] < [$upper xMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "Rows removed from the channels: $removed"
+check_macros
+
+save_stage 3_macros

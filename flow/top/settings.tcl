@@ -1,0 +1,80 @@
+# ============================================================================
+# settings.tcl: floorplan, grid and scan settings of bev_gather
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set utilization_target  53.0
+set core_margin         1.08
+set tap_distance        25.0
+set row_pair            0.54
+set place_density       0.60
+
+# Horizontal tracks that the west strip offers per micron of its height:
+# M2, M4 and M6 together give 62, of which about half are free of cell
+# pins, supply straps and vias.
+set strip_tracks        30.0
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+set bank_names          {u_bank0 u_bank1 u_bank2 u_bank3}
+set bank_halo           {1.08 2.16}
+set channel             5.4
+set channel_max         12.0
+set stack_step          0.064
+
+# ----------------------------------------------------------------------------
+# Park RAMs
+# ----------------------------------------------------------------------------
+
+set ram_masters         {fakeregfile_128x64}
+set ram_halo            {1.08 1.08}
+set column_min          10.8
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_edges {
+  west  {tile_req_* tile_fill_*}
+  south {cell_in_* bev_out_* ring_* alarm_* core_clk core_rst_n scan_* test_mode}
+}
+set pin_layers          {M4 M5 M6}
+set pin_pitch           0.192
+
+# ----------------------------------------------------------------------------
+# Grid and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers       {M2 M7}
+set allowed_layers      {M1 M7}
+set supply_pin_layer    M9
+set strap_pitch         5.4
+set mesh_pitch          10.8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_ports          {16 17 18 19 20 21 22 23 24 25 26 27}
+set chain_limit         1000
+set clock_ports         {core_clk ring_clk}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *_SL}
+set tap_master          TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+set listed_misses [dict create \
+  utilization "The L leaves the quadrant beside the notch half a bank of top area\
+ whatever the stack, so the top falls short of 53%."]
