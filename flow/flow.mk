@@ -1,0 +1,134 @@
+# ============================================================================
+# flow.mk: floorplan and placement stages of both levels
+# ============================================================================
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+PNR           ?= openroad
+PNR_THREADS   ?= 8
+OPENROAD      ?= openroad
+
+BANK_NETLIST  ?= build/bev_bank/synth/bev_bank.v
+TOP_NETLIST   ?= build/bev_gather/synth/bev_gather.v
+BANK_SDC      ?= constraints/bev_bank.sdc
+TOP_SDC       ?= constraints/bev_gather.sdc
+
+BANK_FLOW     := build/bev_bank/flow
+TOP_FLOW      := build/bev_gather/flow
+FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
+                 7_global_place 8_scan_stitch 9_detail_place
+
+# ----------------------------------------------------------------------------
+# Stage rules
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) build folder, $(3) netlist, $(4) SDC, $(5) extra inputs
+define flow_env
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
+FLOW_BANK_LIB=$(BANK_FLOW)/bev_bank.lib FLOW_BANK_SUMMARY=$(BANK_FLOW)/reports/placed_summary.txt
+endef
+
+# $(1) level, $(2) build folder, $(3) stage, $(4) script
+define run_stage
+	@mkdir -p $(2)/logs
+	@echo "== $(1) $(3)"
+	$(call flow_env,$(1),$(2),$($(1)_NETLIST),$($(1)_SDC)) \
+	  $(PNR) -exit -threads $(PNR_THREADS) $(4) > $(2)/logs/$(3).log 2>&1 \
+	  || (tail -40 $(2)/logs/$(3).log; false)
+endef
+
+bev_bank_NETLIST   := $(BANK_NETLIST)
+bev_bank_SDC       := $(BANK_SDC)
+bev_gather_NETLIST := $(TOP_NETLIST)
+bev_gather_SDC     := $(TOP_SDC)
+
+bev_bank_DIR   := bank
+bev_gather_DIR := top
+
+# Stages whose script differs between the levels
+LEVEL_STAGES := 1_floorplan:floorplan 2_pins:pins 3_macros:macros 4_grid:grid
+SHARED_STAGES := 5_taps:taps 6_scan_swap:scan_swap 7_global_place:global_place \
+                 8_scan_stitch:scan_stitch 9_detail_place:detail_place
+
+# $(1) level, $(2) build folder
+define level_rules
+$(2)/1_floorplan.odb: $($(1)_NETLIST) $($(1)_SDC) flow/common.tcl \
+    flow/$($(1)_DIR)/settings.tcl flow/$($(1)_DIR)/floorplan.tcl
+	$$(call run_stage,$(1),$(2),1_floorplan,flow/$($(1)_DIR)/floorplan.tcl)
+
+$(2)/2_pins.odb: $(2)/1_floorplan.odb flow/$($(1)_DIR)/pins.tcl
+	$$(call run_stage,$(1),$(2),2_pins,flow/$($(1)_DIR)/pins.tcl)
+
+$(2)/3_macros.odb: $(2)/2_pins.odb flow/$($(1)_DIR)/macros.tcl
+	$$(call run_stage,$(1),$(2),3_macros,flow/$($(1)_DIR)/macros.tcl)
+
+$(2)/4_grid.odb: $(2)/3_macros.odb flow/$($(1)_DIR)/grid.tcl
+	$$(call run_stage,$(1),$(2),4_grid,flow/$($(1)_DIR)/grid.tcl)
+
+$(2)/5_taps.odb: $(2)/4_grid.odb flow/taps.tcl
+	$$(call run_stage,$(1),$(2),5_taps,flow/taps.tcl)
+
+$(2)/6_scan_swap.odb: $(2)/5_taps.odb flow/scan_swap.tcl
+	$$(call run_stage,$(1),$(2),6_scan_swap,flow/scan_swap.tcl)
+
+$(2)/7_global_place.odb: $(2)/6_scan_swap.odb flow/global_place.tcl
+	$$(call run_stage,$(1),$(2),7_global_place,flow/global_place.tcl)
+
+$(2)/8_scan_stitch.odb: $(2)/7_global_place.odb flow/scan_stitch.tcl
+	$$(call run_stage,$(1),$(2),8_scan_stitch,flow/scan_stitch.tcl)
+
+$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl
+	$$(call run_stage,$(1),$(2),9_detail_place,flow/detail_place.tcl)
+
+$(2)/placed.def: $(2)/9_detail_place.odb flow/report.tcl
+	$$(call run_stage,$(1),$(2),10_report,flow/report.tcl)
+endef
+
+$(eval $(call level_rules,bev_bank,$(BANK_FLOW)))
+$(eval $(call level_rules,bev_gather,$(TOP_FLOW)))
+
+# The top reads the bank's placed abstract and timing view.
+$(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib: $(BANK_FLOW)/placed.def
+$(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: bank-global-place bank-place top-place place floorplan-check \
+        floorplan-check-fault layout-pictures
+
+bank-global-place: $(BANK_FLOW)/7_global_place.odb
+bank-place: $(BANK_FLOW)/placed.def
+top-place: $(TOP_FLOW)/placed.def
+place: bank-place top-place
+
+CHECK_FLOORPLAN = $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+floorplan-check: $(BANK_FLOW)/placed.def $(TOP_FLOW)/placed.def
+	FLOW_LEVEL=bev_bank CHECK_DEF=$(BANK_FLOW)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_FLOORPLAN)
+	FLOW_LEVEL=bev_gather CHECK_DEF=$(TOP_FLOW)/placed.def \
+	  CHECK_BANK_DEF=$(BANK_FLOW)/placed.def CHECK_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN)
+
+# A bank with a turned RAM and a pin on the north edge must fail the check,
+# and for those two causes.
+floorplan-check-fault:
+	@mkdir -p $(BANK_FLOW)
+	@if FLOW_LEVEL=bev_bank CHECK_DEF=tests/cases/bank_turned_ram.def \
+	     PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN) > $(BANK_FLOW)/check_fault.log 2>&1; then \
+	  echo "floorplan check passed a faulty bank"; exit 1; \
+	fi
+	@grep "^MISS" $(BANK_FLOW)/check_fault.log
+	@grep -q "^MISS *RAM orientation" $(BANK_FLOW)/check_fault.log \
+	  && grep -q "^MISS *pin sides" $(BANK_FLOW)/check_fault.log \
+	  || (echo "floorplan check failed the faulty bank for another cause"; exit 1)
+	@echo "floorplan check failed the faulty bank, as it must"
+
+layout-pictures: $(BANK_FLOW)/placed.def $(TOP_FLOW)/placed.def
+	FLOW_LEVEL=bev_bank PICTURE_DEF=$(BANK_FLOW)/placed.def PICTURE_PNG=$(BANK_FLOW)/placed.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+	FLOW_LEVEL=bev_gather PICTURE_DEF=$(TOP_FLOW)/placed.def PICTURE_PNG=$(TOP_FLOW)/placed.png \
+	  FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
