@@ -178,6 +178,7 @@ module proj_lane #(
 
   logic signed [31:0]   p3_product   [9];
   logic [1:0]           p3_predicted [9];
+  logic [15:0]          p3_offset    [3];
   logic [LABEL_W-1:0]   p3_label;
 
   always_ff @(posedge stage_clk[3]) begin
@@ -186,6 +187,9 @@ module proj_lane #(
 
       product           = $signed({p2_high[index], 8'd0}) + 32'(p2_low[index]);
       p3_product[index] <= product ^ 32'(inject[index]);
+    end
+    for (int row = 0; row < 3; row++) begin
+      p3_offset[row] <= camera_matrix(p2_label[LABEL_W-1 -: 3], 4 * row + 3);
     end
     p3_predicted <= p2_predicted;
     p3_label     <= p2_label;
@@ -200,11 +204,9 @@ module proj_lane #(
 
   always_ff @(posedge stage_clk[4]) begin
     for (int row = 0; row < 3; row++) begin
-      logic [15:0]        offset;
       logic signed [33:0] sum;
 
-      offset = camera_matrix(p3_label[LABEL_W-1 -: 3], 4 * row + 3);
-      sum    = 34'(p3_product[3*row]) + 34'(p3_product[3*row+1]) + 34'(p3_product[3*row+2]) + 34'($signed({offset, 12'd0}));
+      sum = 34'(p3_product[3*row]) + 34'(p3_product[3*row+1]) + 34'(p3_product[3*row+2]) + 34'($signed({p3_offset[row], 12'd0}));
       p4_a[row] <= 24'(sum >>> 10);
     end
     p4_label <= p3_label;
@@ -470,13 +472,31 @@ module proj_lane #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (head_free && (spare_valid || push)) begin
-      out_sample <= spare_valid ? spare : result;
-    end
-    if (push && !(head_free && !spare_valid)) begin
-      spare <= result;
-    end
+  // out_ready can arrive late, so it reaches the two entries through their
+  // clock gates rather than through 88 enable multiplexers.
+  logic                 head_clk;
+  logic                 spare_clk;
+
+  clock_gate u_gate_head (
+    .clk         (core_clk),
+    .enable      (head_free && (spare_valid || push)),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_gate_spare (
+    .clk         (core_clk),
+    .enable      (push && !(head_free && !spare_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_sample <= spare_valid ? spare : result;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= result;
   end
 
   always_ff @(posedge core_clk) begin
