@@ -43,7 +43,7 @@ package bev_pkg;
   // World point, cell_front to proj_lane
   typedef struct packed {
     logic [2:0]  camera;
-    logic [2:0]  context;
+    logic [2:0]  cell_context;
     logic        frame;
     logic [15:0] x;
     logic [15:0] y;
@@ -53,9 +53,9 @@ package bev_pkg;
   // Projected point, proj_lane to tile_dir
   typedef struct packed {
     logic [2:0]  camera;
-    logic [2:0]  context;
+    logic [2:0]  cell_context;
     logic        frame;
-    logic        inside;
+    logic        visible;
     logic [7:0]  tile_x;
     logic [7:0]  tile_y;
     logic [3:0]  pixel_x;
@@ -72,7 +72,7 @@ package bev_pkg;
     logic [3:0]  pixel_y;
     logic [5:0]  frac_x;
     logic [5:0]  frac_y;
-    logic [2:0]  context;
+    logic [2:0]  cell_context;
   } request_t;
 
 endpackage
