@@ -293,11 +293,15 @@ by one when a core reset ends, so fills requested before any of the last
 Every multiplier of the projection lanes (nine matrix products and the two
 reciprocal products of each lane) carries a mod-3 residue check on its full
 product. ``alarm_p`` and ``alarm_n`` form a two-rail pair: complementary
-values mean no fault, equal values mean a fault. After a fault both are held
-at 1 until a core reset. During and after a core reset the pair is (0, 1).
+values mean no fault, equal values mean a fault. While points flow, the pair
+follows the checker tree and takes either complementary value. It is (0, 1)
+during a core reset and while the lanes are idle. After a fault both are
+held at 1 until a core reset. A faulty product shows on the pair at most 16
+cycles after its point entered the lane.
 
 The self-test register inverts bit 0 of one product of one lane on every
-point that the lane steps, which the check must report.
+point that the lane steps, which the check must report. A lane or product
+field that names no multiplier disables the self-test.
 
 8. Configuration ring
 =====================
