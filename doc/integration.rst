@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. integration.rst: what chip integration must provide and can expect
+.. ===========================================================================
+
+=====================================
+sungrebe-bev integration notes
+=====================================
+
+1. Placement in the SoC
+=======================
+
+``bev_gather`` is a hard macro whose outline is an L. The vision DSP sits in
+the notch, which is the upper-right quarter of the bounding rectangle. The
+two notch edges carry no pins. The tile request and fill ports are on the
+west edge, toward the NoC. Every other port is on the south edge, toward the
+vision DSP's neighbours and the BEV encoder.
+
+The macro uses M1 to M7 for signals. Power comes in on an M8 and M9 mesh,
+so the SoC grid connects to the macro's M9 straps.
+
+2. Clocks and resets
+====================
+
+The integration provides two clocks and two resets.
+
+.. table:: Clock and reset requirements
+
+   ===============  ==========================================================
+   Pin              Requirement
+   ===============  ==========================================================
+   ``core_clk``     943 ps or slower in function, 10 ns in scan shift
+   ``ring_clk``     5 ns or slower in function, 10 ns in scan shift; no phase
+                    relation to ``core_clk`` is assumed
+   ``core_rst_n``   active low, may be asserted and released at any time;
+                    hold low for at least 4 ``core_clk`` cycles
+   ``ring_rst_n``   active low, may be asserted and released at any time;
+                    hold low for at least 4 ``ring_clk`` cycles
+   ===============  ==========================================================
+
+A reset of one domain alone is allowed at any time, in traffic. The
+interface specification, sections 2.2 and 2.3, says what each one clears
+and keeps. The NoC needs no reset of its own when the core is reset: fills
+that it still owes are accepted and dropped.
+
+3. Start-up
+===========
+
+After both resets, the host writes the configuration over the ring and
+sends a commit packet. ``cell_in_ready`` rises once the commit has been
+taken. After a later core reset alone, the host must commit again, because
+the core comes out of reset unconfigured. The shadow registers keep their
+values through both resets, so a commit packet alone is enough.
+
+4. Port timing
+==============
+
+Each interface is budgeted by the specification as an external delay
+against ``core_clk`` (or ``ring_clk`` for the ring), counted from the mean
+clock arrival at the macro's port registers.
+
+.. table:: External delays in function mode
+
+   ==============================  ========  ==================================
+   Interface                       Budget    Neighbour
+   ==============================  ========  ==================================
+   ``cell_in_*``                   380 ps    adjacent block
+   ``bev_out_*``                   420 ps    adjacent block
+   ``tile_req_*``, ``tile_fill_*`` 510 ps    NoC, across the die
+   ``alarm_*``                     470 ps    safety monitor
+   ``ring_*``                      2.5 ns    ring neighbours
+   ``scan_*``, ``test_mode``       470 ps    test controller
+   ==============================  ========  ==================================
+
+In scan shift every port has 5 ns at 10 ns. Every port is modelled with a
+``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+
+5. Tile supplier
+================
+
+The tile supplier must follow the interface specification, section 6. In
+particular, a tile has a stride of 15 pixels, with pixel (0, 0) of tile
+(tx, ty) at image pixel (15 tx, 15 ty); the 128 beats of one tile are sent
+in order and not interleaved with another tile's; and every beat carries the
+request's slot and epoch unchanged in ``tile_fill_tag``. Tiles may return in
+any order.
+
+6. Safety monitor
+=================
+
+``alarm_p`` and ``alarm_n`` form a two-rail pair (interface specification,
+section 7). The monitor treats equal values as a fault. The pair is sticky
+until a core reset. The self-test register lets the host prove the path from
+a multiplier to the monitor in the field.
+
+7. Scan
+=======
+
+The macro has 28 scan chains: chains 0 to 15 belong to the four banks, four
+chains each, and chains 16 to 27 to the top's own logic. Chains invert,
+because the kit's scan flop has only an inverted output. Chain lengths are
+at most 1,000 flops.
