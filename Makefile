@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile: synthesis, layout, checks and signoff of sungrebe-bev
+# ============================================================================
+
+SHELL         := /bin/bash
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_THREADS ?= 8
+
+.DEFAULT_GOAL := synth
+.PHONY: FORCE synth synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
+        cell-mix-fault bench bench-bank bench-top early early-bank early-top lock ci
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+.PHONY: model
+model:
+	@echo "formal/model.mk is missing"; false
+endif
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+BANK_RTL := rtl/bev_pkg.sv rtl/clock_gate.sv rtl/bank_ram.sv rtl/bev_bank.sv
+TOP_RTL  := rtl/bev_pkg.sv \
+            $(sort $(filter-out rtl/bev_pkg.sv rtl/bev_bank.sv rtl/bank_ram.sv,$(wildcard rtl/*.sv)))
+
+BANK_RAM_LIB   := $(LIB_DIR)/fakeram_256x128.lib
+BANK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PARK_RAM_LIB   := $(LIB_DIR)/fakeregfile_128x64.lib
+PARK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+BANK_SYNTH := build/bev_bank/synth
+TOP_SYNTH  := build/bev_gather/synth
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs or its settings change,
+# not their dates. The stamp file is rewritten only when its hash moves.
+# $(1) stamp, $(2) files, $(3) settings
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis of the bank
+# ----------------------------------------------------------------------------
+
+BANK_SYNTH_INPUTS := $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk
+
+$(BANK_SYNTH)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(BANK_SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BANK_SYNTH)/bev_bank.v: $(BANK_SYNTH)/inputs.sha
+	$(call synthesize,bev_bank,$(BANK_SYNTH),$(BANK_SDC),$(BANK_RTL),$(BANK_RAM_LIB),$(BANK_RAM_LEF),)
+
+$(BANK_SYNTH)/cell_mix.txt: $(BANK_SYNTH)/bev_bank.v scripts/cell_mix.tcl
+	tclsh scripts/cell_mix.tcl $< > $@.new || (cat $@.new; false)
+	@mv $@.new $@; cat $@
+
+synth-bank: $(BANK_SYNTH)/cell_mix.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis of the top
+# ----------------------------------------------------------------------------
+
+# The top takes the bank's placed timing view once the flow has written it,
+# and holds the bank as a black box with guessed port timing before that.
+ifneq ($(wildcard $(BANK_FLOW)/bev_bank.lib),)
+TOP_BANK_VIEW  := $(BANK_FLOW)/bev_bank.lib
+TOP_SYNTH_RTL  := $(TOP_RTL)
+TOP_MACRO_LIBS := $(PARK_RAM_LIB) $(BANK_FLOW)/bev_bank.lib
+TOP_MACRO_LEFS := $(PARK_RAM_LEF) $(BANK_FLOW)/bev_bank.lef
+TOP_BOXES      :=
+else
+TOP_BANK_VIEW  :=
+TOP_SYNTH_RTL  := $(TOP_RTL) rtl/bev_bank.sv
+TOP_MACRO_LIBS := $(PARK_RAM_LIB)
+TOP_MACRO_LEFS := $(PARK_RAM_LEF)
+TOP_BOXES      := bev_bank
+endif
+
+TOP_SYNTH_INPUTS := $(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_BANK_VIEW) tools/synth.tcl tools/tools.mk
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS) boxes $(TOP_BOXES))
+
+$(TOP_SYNTH)/bev_gather.v: $(TOP_SYNTH)/inputs.sha
+	$(call synthesize,bev_gather,$(TOP_SYNTH),$(TOP_SDC),$(TOP_SYNTH_RTL),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BOXES))
+
+$(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/bev_gather.v scripts/cell_mix.tcl
+	tclsh scripts/cell_mix.tcl $< > $@.new || (cat $@.new; false)
+	@mv $@.new $@; cat $@
+
+synth-top: $(TOP_SYNTH)/cell_mix.txt
+synth: synth-bank synth-top
+
+# The SLVT limit must fail a netlist that is two thirds SLVT.
+cell-mix-fault:
+	@if tclsh scripts/cell_mix.tcl tests/cases/slvt_heavy.v; then \
+	  echo "the SLVT limit passed a netlist over it"; false; \
+	else \
+	  echo "the SLVT limit failed the heavy netlist, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence against the RTL
+# ----------------------------------------------------------------------------
+
+eqcheck-bank: $(BANK_SYNTH)/bev_bank.v
+	$(call prove,build/bev_bank/eqcheck/synth,bev_bank,$(BANK_SYNTH)/reference.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,$(BANK_SYNTH)/stages,)
+
+eqcheck-top: $(TOP_SYNTH)/bev_gather.v
+	$(call prove,build/bev_gather/eqcheck/synth,bev_gather,$(TOP_SYNTH)/reference.v,$<,core_clk ring_clk,$(TOP_MACRO_LIBS),scan_en 0,$(TOP_SYNTH)/stages,)
+
+# The placed netlist has scan flops, so its scan outputs are left out and
+# scan_en is held off.
+$(BANK_FLOW)/7_global_place.v $(BANK_FLOW)/7_global_place.def: $(BANK_FLOW)/7_global_place.odb
+	$(call export_views,$<,$(BANK_FLOW)/7_global_place.v,$(BANK_FLOW)/7_global_place.def)
+
+build/bev_bank/eqcheck/reference_scan.v: $(BANK_SYNTH)/inputs.sha
+	$(call write_reference,bev_bank,$@,$(BANK_RTL),$(BANK_RAM_LIB),,scan_out)
+
+eqcheck-bank-placed: $(BANK_FLOW)/7_global_place.v build/bev_bank/eqcheck/reference_scan.v
+	$(call prove,build/bev_bank/eqcheck/placed,bev_bank,build/bev_bank/eqcheck/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
+
+# ----------------------------------------------------------------------------
+# Signoff
+# ----------------------------------------------------------------------------
+
+lock:
+	signoff lock
+
+bench-bank:
+	signoff run signoff/bev_bank.toml --only lock,design,bench
+
+bench-top:
+	signoff run signoff/bev_gather.toml --only lock,design,bench
+
+bench: bench-bank bench-top
+
+early-bank: $(BANK_FLOW)/7_global_place.def
+	signoff run signoff/bev_bank.toml --early $<
+
+early-top: $(TOP_SYNTH)/bev_gather.v
+	signoff run signoff/bev_gather.toml --early $<
+
+early: early-bank early-top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-global-place \
+             eqcheck-bank-placed early-bank early-top floorplan-check-fault
+
+# Each check runs even after another has failed, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "== $$check"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "-- $$check passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "-- $$check FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
