@@ -22,12 +22,18 @@ SYNTH_EFFORT   ?= high
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                   DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHL* DLL* DFF*_SL
 
-SYNTH_CELL_LIBS := $(foreach tag,$(SYNTH_VT_TAGS), \
+# $(1) threshold tags
+cell_libs = $(foreach tag,$(1), \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(tag)VT_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(tag)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(tag)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(tag)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(tag)VT_SS_nldm_220123.lib)
+
+SYNTH_CELL_LIBS := $(call cell_libs,$(SYNTH_VT_TAGS))
+
+# Layout repair and taps may take any threshold.
+EQUIV_CELL_LIBS := $(call cell_libs,L SL R)
 
 SYNTH_SETTINGS = effort $(SYNTH_EFFORT) vt $(SYNTH_VT_TAGS) bars $(SYNTH_DONT_USE) \
                  threads $(SYNTH_THREADS) tool $(shell gatesyn --version 2>/dev/null)
@@ -63,7 +69,7 @@ endef
 # $(6) macro Liberty, $(7) held inputs, $(8) hints, $(9) ports left out
 define prove
 	tclsh tools/eqcheck_job.tcl $(1) top $(2) reference $(3) netlist $(4) \
-	  clocks "$(5)" libraries "$(SYNTH_CELL_LIBS) $(6)" hold "$(7)" hints "$(8)" \
+	  clocks "$(5)" libraries "$(EQUIV_CELL_LIBS) $(6)" hold "$(7)" hints "$(8)" \
 	  drop_ports "$(9)" > /dev/null
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -1 run.log; exit $$status
