@@ -8,7 +8,7 @@ SYNTH_THREADS ?= 8
 
 .DEFAULT_GOAL := synth
 .PHONY: FORCE synth synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
-        cell-mix-fault bench bench-bank bench-top early early-bank early-top lock ci
+        cell-mix-fault bank-stitched bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
 include tools/tools.mk
@@ -122,15 +122,20 @@ eqcheck-bank: $(BANK_SYNTH)/bev_bank.v
 eqcheck-top: $(TOP_SYNTH)/bev_gather.v
 	$(call prove,build/bev_gather/eqcheck/synth,bev_gather,$(TOP_SYNTH)/reference.v,$<,core_clk ring_clk,$(TOP_MACRO_LIBS),scan_en 0,$(TOP_SYNTH)/stages,)
 
-# The placed netlist has scan flops, so its scan outputs are left out and
-# scan_en is held off.
-$(BANK_FLOW)/7_global_place.v $(BANK_FLOW)/7_global_place.def: $(BANK_FLOW)/7_global_place.odb
-	$(call export_views,$<,$(BANK_FLOW)/7_global_place.v,$(BANK_FLOW)/7_global_place.def)
+# CI places the bank through global placement and the scan stitch that
+# follows it, so that every scan input has a source. The scan outputs are
+# left out of that netlist's proof and scan_en is held off.
+BANK_PLACED := $(BANK_FLOW)/8_scan_stitch
+
+$(BANK_PLACED).v $(BANK_PLACED).def: $(BANK_PLACED).odb
+	$(call export_views,$<,$(BANK_PLACED).v,$(BANK_PLACED).def)
 
 build/bev_bank/eqcheck/reference_scan.v: $(BANK_SYNTH)/inputs.sha
 	$(call write_reference,bev_bank,$@,$(BANK_RTL),$(BANK_RAM_LIB),,scan_out)
 
-eqcheck-bank-placed: $(BANK_FLOW)/7_global_place.v build/bev_bank/eqcheck/reference_scan.v
+bank-stitched: $(BANK_PLACED).def
+
+eqcheck-bank-placed: $(BANK_PLACED).v build/bev_bank/eqcheck/reference_scan.v
 	$(call prove,build/bev_bank/eqcheck/placed,bev_bank,build/bev_bank/eqcheck/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
 
 # ----------------------------------------------------------------------------
@@ -148,7 +153,7 @@ bench-top:
 
 bench: bench-bank bench-top
 
-early-bank: $(BANK_FLOW)/7_global_place.def
+early-bank: $(BANK_PLACED).def
 	signoff run signoff/bev_bank.toml --early $<
 
 early-top: $(TOP_SYNTH)/bev_gather.v
@@ -160,7 +165,7 @@ early: early-bank early-top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-global-place \
+CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-stitched \
              eqcheck-bank-placed early-bank early-top floorplan-check-fault
 
 # Each check runs even after another has failed, and the last line counts them.
