@@ -95,8 +95,8 @@ $(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: bank-global-place bank-place top-place place floorplan-check \
-        floorplan-check-fault layout-pictures
+.PHONY: bank-global-place bank-place top-place place floorplan-check floorplan-check-bank \
+        floorplan-check-top floorplan-check-fault layout-pictures
 
 bank-global-place: $(BANK_FLOW)/7_global_place.odb
 bank-place: $(BANK_FLOW)/placed.def
@@ -105,12 +105,16 @@ place: bank-place top-place
 
 CHECK_FLOORPLAN = $(OPENROAD) -exit scripts/check_floorplan.tcl
 
-floorplan-check: $(BANK_FLOW)/placed.def $(TOP_FLOW)/placed.def
+floorplan-check-bank: $(BANK_FLOW)/placed.def
 	FLOW_LEVEL=bev_bank CHECK_DEF=$(BANK_FLOW)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CHECK_FLOORPLAN)
+
+floorplan-check-top: $(TOP_FLOW)/placed.def
 	FLOW_LEVEL=bev_gather CHECK_DEF=$(TOP_FLOW)/placed.def \
 	  CHECK_BANK_DEF=$(BANK_FLOW)/placed.def CHECK_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN)
+
+floorplan-check: floorplan-check-bank floorplan-check-top
 
 # A bank with a turned RAM and a pin on the north edge must fail the check,
 # and for those two causes.

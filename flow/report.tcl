@@ -52,9 +52,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set core_area [core_area_um2]
 
+# The placed layout may miss setup by 5% of the core clock's period at most.
+set floor [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+set verdict [expr {$worst >= $floor ? "met" : "missed"}]
+
 set summary [open $reports/placed_summary.txt w]
 foreach {label value} [list \
     "worst setup slack (ps)"  [format %.1f $worst] \
+    "setup floor (ps)"        [format "%.1f, %s" $floor $verdict] \
     "total negative slack (ps)" [format %.1f $total] \
     "cells"                   [dict get $counts cells] \
     "scan flops"              [dict get $counts scan] \

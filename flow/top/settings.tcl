@@ -23,7 +23,7 @@ set strip_tracks        30.0
 
 set bank_names          {u_bank0 u_bank1 u_bank2 u_bank3}
 set bank_halo           {1.08 2.16}
-set channel             5.4
+set channel             2.16
 set channel_max         12.0
 set stack_step          0.064
 
