@@ -180,5 +180,6 @@ ci:
 	    failed=$$((failed + 1)); echo "-- $$check FAILED in $$((SECONDS - start)) s"; \
 	  fi; \
 	done; \
+	echo "ci took $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
