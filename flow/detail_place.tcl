@@ -8,7 +8,9 @@ open_stage 8_scan_stitch
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
-# The scan enable reaches every scan flop, so it gets its buffer tree here.
+# Every port gets a buffer of its own next to its pin. The scan enable
+# reaches every scan flop, so it gets its buffer tree here.
+buffer_ports
 repair_design
 repair_timing -setup
 
