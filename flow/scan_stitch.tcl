@@ -130,8 +130,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
-  if {[lsearch -exact $clock_ports $clock] < 0} {
-    error "[$inst getName] is clocked from '$clock', not from a clock port"
+  if {![dict exists $scan_chains $clock]} {
+    error "[$inst getName] is clocked from '$clock', which has no chains"
   }
   lappend domain_flops($clock) $inst
   dict set domain_of [$inst getName] $clock
@@ -168,26 +168,17 @@ dict for {first second} $follower {
 puts "Synchronizer first stages: [dict size $follower]"
 
 # ----------------------------------------------------------------------------
-# Chain count per clock
+# Chains per clock
 # ----------------------------------------------------------------------------
 
-set chain_total [llength $scan_ports]
-set plan {}
-set fixed 0
-foreach clock $clock_ports {
-  if {![info exists domain_flops($clock)] || $clock eq [lindex $clock_ports 0]} {
-    continue
+foreach {clock ports} $scan_chains {
+  if {![info exists domain_flops($clock)]} {
+    error "no scan flops on $clock"
   }
-  set count [expr {int(ceil([llength $domain_flops($clock)] / double($chain_limit)))}]
-  lappend plan $clock $count
-  incr fixed $count
+  if {[llength $ports] * $chain_limit < [llength $domain_flops($clock)]} {
+    error "[llength $domain_flops($clock)] $clock flops do not fit [llength $ports] chains"
+  }
 }
-set main_clock [lindex $clock_ports 0]
-set main_count [expr {$chain_total - $fixed}]
-if {$main_count * $chain_limit < [llength $domain_flops($main_clock)]} {
-  error "[llength $domain_flops($main_clock)] $main_clock flops do not fit $main_count chains"
-}
-set plan [linsert $plan 0 $main_clock $main_count]
 
 # ----------------------------------------------------------------------------
 # Order by location
@@ -225,7 +216,8 @@ proc order_slab {flops band} {
 
 set band [dbu 5.4]
 set chains {}
-foreach {clock count} $plan {
+foreach {clock ports} $scan_chains {
+  set count [llength $ports]
   set units {}
   foreach inst $domain_flops($clock) {
     if {[lsearch -exact $seconds [$inst getName]] < 0} {
@@ -322,7 +314,11 @@ proc remove_if_unloaded {inst} {
 }
 
 set report [open $build_dir/reports/scan_chains.txt w]
-foreach port $scan_ports chain $chains {
+set chain_ports {}
+foreach {clock ports} $scan_chains {
+  set chain_ports [concat $chain_ports $ports]
+}
+foreach port $chain_ports chain $chains {
   lassign $chain clock flops
   set net [port_net "scan_in\[$port\]"]
   foreach flop $flops {

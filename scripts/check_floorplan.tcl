@@ -549,61 +549,68 @@ foreach inst [$block getInsts] {
 set traced 0
 set chain_faults 0
 set longest 0
-foreach port $scan_ports {
-  set bterm [$block findBTerm "scan_in\[$port\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    incr chain_faults
-    puts "         scan_in\[$port\] drives nothing"
-    continue
-  }
-  set net [$bterm getNet]
-  set clocks {}
-  set length 0
-  set last ""
-  while {1} {
-    set next [next_in_chain $net]
-    if {[llength $next] != 1} {
+set chain_count 0
+foreach {want_clock ports} $scan_chains {
+  foreach port $ports {
+    incr chain_count
+    set bterm [$block findBTerm "scan_in\[$port\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       incr chain_faults
-      set names {}
-      foreach element $next {
-        lappend names [$element getName]
-      }
-      puts "         chain $port branches or stops after $length flops: $names"
-      break
+      puts "         scan_in\[$port\] drives nothing"
+      continue
     }
-    set element [lindex $next 0]
-    if {[string match *dbBTerm* $element]} {
-      if {[$element getName] ne "scan_out\[$port\]"} {
+    set net [$bterm getNet]
+    set clocks {}
+    set length 0
+    set last ""
+    while {1} {
+      set next [next_in_chain $net]
+      if {[llength $next] != 1} {
         incr chain_faults
-        puts "         chain $port ends on [$element getName]"
+        set names {}
+        foreach element $next {
+          lappend names [$element getName]
+        }
+        puts "         chain $port branches or stops after $length flops: $names"
+        break
       }
-      break
+      set element [lindex $next 0]
+      if {[string match *dbBTerm* $element]} {
+        if {[$element getName] ne "scan_out\[$port\]"} {
+          incr chain_faults
+          puts "         chain $port ends on [$element getName]"
+        }
+        break
+      }
+      incr length
+      lappend clocks [clock_of $element]
+      set last $element
+      set net [[$element findITerm QN] getNet]
+      if {$net eq "NULL" || $length > 2 * $chain_limit} {
+        incr chain_faults
+        puts "         chain $port stops at [$element getName]"
+        break
+      }
     }
-    incr length
-    lappend clocks [clock_of $element]
-    set last $element
-    set net [[$element findITerm QN] getNet]
-    if {$net eq "NULL" || $length > 2 * $chain_limit} {
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] > 1} {
       incr chain_faults
-      puts "         chain $port stops at [$element getName]"
-      break
+      puts "         chain $port mixes clocks: $clocks"
+    } elseif {$length > 0 && $clocks ne $want_clock} {
+      incr chain_faults
+      puts "         chain $port is on $clocks, wanted $want_clock"
     }
+    if {$last ne "" && [is_first_stage $last]} {
+      incr chain_faults
+      puts "         chain $port ends on the first stage [$last getName]"
+    }
+    set longest [expr {max($longest, $length)}]
+    incr traced $length
+    puts [format "         chain %2d: %4d flops on %s" $port $length [join $clocks]]
   }
-  set clocks [lsort -unique $clocks]
-  if {[llength $clocks] > 1} {
-    incr chain_faults
-    puts "         chain $port mixes clocks: $clocks"
-  }
-  if {$last ne "" && [is_first_stage $last]} {
-    incr chain_faults
-    puts "         chain $port ends on the first stage [$last getName]"
-  }
-  set longest [expr {max($longest, $length)}]
-  incr traced $length
-  puts [format "         chain %2d: %4d flops on %s" $port $length [join $clocks]]
 }
-result "scan chains" "[llength $scan_ports] chains" [expr {$chain_faults == 0}] \
-  "one clock each, none ending on a first stage"
+result "scan chains" "$chain_count chains" [expr {$chain_faults == 0}] \
+  "one clock each, as assigned, none ending on a first stage"
 result "chain length" "$longest flops" [expr {$longest <= $chain_limit && $longest > 0}] \
   "at most $chain_limit"
 result "chain cover" "$traced of $scan_flops" [expr {$traced == $scan_flops}] "scan flops on a chain"

@@ -51,9 +51,9 @@ set strap_pitch         5.4
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_ports          {0 1 2 3}
+# Chains by clock: the scan port bits of each clock's chains.
+set scan_chains         {core_clk {0 1 2 3}}
 set chain_limit         1000
-set clock_ports         {core_clk}
 
 # ----------------------------------------------------------------------------
 # Cells

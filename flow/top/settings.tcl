@@ -60,9 +60,11 @@ set mesh_pitch          10.8
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_ports          {16 17 18 19 20 21 22 23 24 25 26 27}
+# Chains by clock: the scan port bits of each clock's chains. Bits 0 to 15
+# belong to the banks. The ring's chains are the last two, as the
+# constraints expect.
+set scan_chains         {core_clk {16 17 18 19 20 21 22 23 24 25} ring_clk {26 27}}
 set chain_limit         1000
-set clock_ports         {core_clk ring_clk}
 
 # ----------------------------------------------------------------------------
 # Cells
