@@ -212,6 +212,12 @@ proc check_endpoints {{open_scan_inputs 0}} {
     if {$open_scan_inputs && [string match */SI $pin]} {
       continue
     }
+    # A crossing or an asynchronous input is bounded by a maximum delay
+    # alone, with no hold check, and counts as constrained.
+    tee -variable paths -quiet [list report_checks -to [get_pins $pin] -format end]
+    if {![string match "*No paths found*" $paths]} {
+      continue
+    }
     incr endpoints
     if {$endpoints <= 5} {
       puts "unconstrained endpoint $pin"

@@ -69,12 +69,13 @@ proc clock_source {net} {
   return $source
 }
 
-# Follows a data net back through buffers and inverters to a flop.
-proc data_source_flop {net} {
+# Follows a data net back through buffers and inverters to a flop or an
+# input port.
+proc data_source {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-      return NULL
+      return $driver
     }
     set inst [$driver getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
@@ -141,17 +142,27 @@ foreach inst [$block getInsts] {
 # Synchronizers
 # ----------------------------------------------------------------------------
 
-# A first stage takes its D from another clock's flop. It is kept just ahead
-# of the flop that its output feeds, so that no chain ends on it and its
-# output feeds the second stage alone.
+# A first stage takes its D from another clock's flop or from an
+# asynchronous input. It is kept just ahead of the flop that its output
+# feeds, so that no chain ends on it and its output feeds the second stage
+# alone.
+proc is_first_stage {inst clock} {
+  global domain_of asynchronous_inputs
+  set source [data_source [[$inst findITerm D] getNet]]
+  if {$source eq "NULL"} {
+    return 0
+  }
+  if {[string match *dbBTerm* $source]} {
+    return [expr {[$source getName] in $asynchronous_inputs}]
+  }
+  return [expr {[dict exists $domain_of [$source getName]] &&
+                [dict get $domain_of [$source getName]] ne $clock}]
+}
+
 set follower [dict create]
 foreach clock [array names domain_flops] {
   foreach inst $domain_flops($clock) {
-    set source [data_source_flop [[$inst findITerm D] getNet]]
-    if {$source eq "NULL" || ![dict exists $domain_of [$source getName]]} {
-      continue
-    }
-    if {[dict get $domain_of [$source getName]] eq $clock} {
+    if {![is_first_stage $inst $clock]} {
       continue
     }
     set second [fanout_flops [[$inst findITerm QN] getNet]]

@@ -518,13 +518,18 @@ proc next_in_chain {net} {
   return $found
 }
 
-# A synchronizer's first stage takes its D from a flop of another clock.
+# A synchronizer's first stage takes its D from a flop of another clock or
+# from an asynchronous input.
 proc is_first_stage {flop} {
+  global asynchronous_inputs
   set net [[$flop findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+    if {$driver eq "NULL"} {
       return 0
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [expr {[$driver getName] in $asynchronous_inputs}]
     }
     set inst [$driver getInst]
     if {[$inst findITerm CLK] ne "NULL"} {

@@ -55,6 +55,10 @@ set strap_pitch         5.4
 set scan_chains         {core_clk {0 1 2 3}}
 set chain_limit         1000
 
+# Inputs that reach a synchronizer's first stage; the bank has none, since
+# its reset comes from a top register.
+set asynchronous_inputs {}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------

@@ -66,6 +66,9 @@ set mesh_pitch          10.8
 set scan_chains         {core_clk {16 17 18 19 20 21 22 23 24 25} ring_clk {26 27}}
 set chain_limit         1000
 
+# Inputs that reach a synchronizer's first stage.
+set asynchronous_inputs {core_rst_n ring_rst_n}
+
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
