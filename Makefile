@@ -166,7 +166,7 @@ early: early-bank early-top
 # ----------------------------------------------------------------------------
 
 CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-stitched \
-             eqcheck-bank-placed early-bank early-top floorplan-check-fault
+             eqcheck-bank-placed early-bank early-top floorplan-check-bank floorplan-check-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:
