@@ -239,9 +239,13 @@ module cell_front #(
       end
     end
 
-    // Point fields in order: camera, context, frame, x, y, z
-    assign point_valid[lane] = lane_valid_q[lane];
-    assign point[lane]       = {lane_camera_q[lane], cell_context_q, cell_frame_q, cell_x_q, cell_y_q, lane_z_q[lane]};
+    assign point_valid[lane]        = lane_valid_q[lane];
+    assign point[lane].camera       = lane_camera_q[lane];
+    assign point[lane].cell_context = cell_context_q;
+    assign point[lane].frame        = cell_frame_q;
+    assign point[lane].x            = cell_x_q;
+    assign point[lane].y            = cell_y_q;
+    assign point[lane].z            = lane_z_q[lane];
 
   end
 
