@@ -109,24 +109,26 @@ def limits_set(rng):
 def ring_of_cameras(rng, config):
     for camera in range(CAMERAS):
         angle = 2 * math.pi * camera / CAMERAS + rng.uniform(-0.2, 0.2)
-        distance = rng.uniform(1500, 2500)
+        distance = rng.uniform(2000, 3000)
         position = (distance * math.sin(angle), -distance * math.cos(angle), rng.uniform(120, 300))
         yaw = math.degrees(math.atan2(position[0], -position[1]))
         pitch = -math.degrees(math.atan2(position[2] - 60, distance))
-        config.matrix[camera] = camera_matrix(position, yaw, pitch, rng.uniform(180, 320),
+        config.matrix[camera] = camera_matrix(position, yaw, pitch, rng.uniform(160, 220),
                                               config.image_width, config.image_height)
 
 
 def mixed_set(rng):
-    config = Config(image_width=480, image_height=320, depth_min=4, depth_max=8000,
-                    pillar_step=25, origin_x=-16384, origin_y=-16384, grid_shift=5)
+    # The image centre lies mid-tile (232.5 = 15 x 15.5), so that the shared
+    # view needs about 15 tiles in each frame.
+    config = Config(image_width=465, image_height=315, depth_min=4, depth_max=8000,
+                    pillar_step=10, origin_x=-16384, origin_y=-16384, grid_shift=5)
     ring_of_cameras(rng, config)
-    config.bank_mask = [rng.randrange(1, 16) for _ in range(CAMERAS)]
+    config.bank_mask = [0xF] * CAMERAS
     cells = []
     for index in range(CELLS_PER_SET):
-        frame = 3 + index * 3 // CELLS_PER_SET
+        frame = 3 + index * 2 // CELLS_PER_SET
         mask = rng.choice([0, 0x3F, 0x3F, rng.randrange(64), rng.randrange(64)])
-        word = Cell(512 + rng.randrange(-3, 3), 512 + rng.randrange(-3, 3), rng.randrange(-40, 40),
+        word = Cell(512 + rng.randrange(-2, 3), 512 + rng.randrange(-2, 3), rng.randrange(-40, 40),
                     mask, frame).word()
         cells.append((word, frame))
     return config, cells
