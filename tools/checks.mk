@@ -1,0 +1,151 @@
+# ============================================================================
+# checks.mk: scan shift and four-state reset simulations
+# ============================================================================
+
+# Included by the top Makefile, or run alone with make -f tools/checks.mk.
+# Alone, it takes the kit, tool and flow settings from their own includes,
+# and its default is the reset check rather than the flow's first stage.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ifndef LIB_DIR
+include tools/tools.mk
+endif
+ifndef BANK_FLOW
+include flow/flow.mk
+.DEFAULT_GOAL := reset-x-check
+endif
+
+SIM            := poppy
+CHECK_THREADS  ?= 4
+CHECK_SEED     ?= 1
+CHECK_DIR      := build/checks
+
+BANK_RTL       ?= rtl/bev_pkg.sv rtl/clock_gate.sv rtl/bank_ram.sv rtl/bev_bank.sv
+TOP_RTL        ?= rtl/bev_pkg.sv \
+                  $(sort $(filter-out rtl/bev_pkg.sv rtl/bev_bank.sv rtl/bank_ram.sv,$(wildcard rtl/*.sv)))
+BANK_RAM_LEF   ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PARK_RAM_LEF   ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_MODELS   := $(wildcard rtl/macros/*.sv)
+
+.PHONY: reset-x-check reset-x-check-bank reset-x-check-top reset-x-check-fault \
+        scan-shift scan-shift-bank scan-shift-top scan-shift-fault
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+RESET_X_DIR       := $(CHECK_DIR)/reset_x
+RESET_X_BANK      := $(BANK_RTL) $(MACRO_MODELS) tests/cases/reset_x_bank.sv
+RESET_X_TOP       := rtl/bev_pkg.sv $(filter-out rtl/bev_pkg.sv,$(sort $(TOP_RTL) $(BANK_RTL))) \
+                     $(MACRO_MODELS) tests/cases/reset_x_top.sv
+
+# $(1) run folder, $(2) harness, $(3) sources, $(4) level
+define reset_x_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(3) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top $(2) --seed $(CHECK_SEED) --timescale 1ps/100fs \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(1)/sim.log 2>&1; \
+	  status=$$?; grep "^reset-x\|^ERROR" $(1)/sim.log | head -20; \
+	  test $$status -eq 0 && grep -q "^reset-x: pass, $(4)," $(1)/sim.log
+endef
+
+reset-x-check-bank:
+	$(call reset_x_run,$(RESET_X_DIR)/bev_bank,reset_x_bank,$(RESET_X_BANK),bev_bank)
+
+reset-x-check-top:
+	@test -f rtl/bev_gather.sv || { echo "rtl/bev_gather.sv does not exist, so the top's reset check can't run"; exit 1; }
+	$(call reset_x_run,$(RESET_X_DIR)/bev_gather,reset_x_top,$(RESET_X_TOP),bev_gather)
+
+reset-x-check: reset-x-check-bank reset-x-check-top
+
+# The fault copy's reset branch holds ret_valid instead of clearing it, so
+# the flop leaves reset unknown. The check must fail, on ret_valid.
+RESET_X_FAULT := $(RESET_X_DIR)/fault
+
+reset-x-check-fault:
+	@mkdir -p $(RESET_X_FAULT)
+	sed 's/ret_valid <= 1.b0;/ret_valid <= ret_valid;/' rtl/bev_bank.sv > $(RESET_X_FAULT)/bev_bank.sv
+	@if cmp -s rtl/bev_bank.sv $(RESET_X_FAULT)/bev_bank.sv; then \
+	  echo "the fault edit no longer matches rtl/bev_bank.sv"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory -f tools/checks.mk reset-x-fault-run; then \
+	  echo "the reset check passed a bank whose ret_valid has no reset"; exit 1; \
+	fi
+	@grep -q "reset-x: ret_valid is x" $(RESET_X_FAULT)/sim.log \
+	  || { echo "the reset check failed the faulty bank for another cause"; exit 1; }
+	@echo "the reset check failed the bank whose ret_valid has no reset, as it must"
+
+.PHONY: reset-x-fault-run
+reset-x-fault-run:
+	$(call reset_x_run,$(RESET_X_FAULT),reset_x_bank,$(subst rtl/bev_bank.sv,$(RESET_X_FAULT)/bev_bank.sv,$(RESET_X_BANK)),bev_bank)
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+
+# $(1) run folder, $(2) placed DEF, $(3) macro LEFs
+define scan_trace
+	@test -f $(2) || { echo "$(2) does not exist, so the level must be placed first"; exit 1; }
+	@mkdir -p $(1)
+	PLATFORM_DIR=$(PLATFORM_DIR) SCAN_OUT=$(1) SCAN_DEF=$(2) SCAN_MACRO_LEFS="$(3)" \
+	  $(PNR) -exit -threads $(CHECK_THREADS) scripts/scan_shift.tcl > $(1)/trace.log 2>&1 \
+	  || (tail -20 $(1)/trace.log; false)
+endef
+
+# $(1) run folder
+define scan_run
+	$(SIM) sim -f $(1)/bench/files.f --top scan_shift_tb -nospecify --timescale 1ns/1ps \
+	  --seed $(CHECK_SEED) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  > $(1)/sim.log 2>&1; \
+	  status=$$?; sed -n '/^scan shift:/,$$p' $(1)/sim.log | grep -v "^ *Time:"; \
+	  test $$status -eq 0 && grep -q "^scan shift: all [0-9]* chains pass" $(1)/sim.log
+endef
+
+SCAN_BANK_DIR  := $(CHECK_DIR)/bev_bank/scan
+SCAN_TOP_DIR   := $(CHECK_DIR)/bev_gather/scan
+SCAN_FAULT_DIR := $(CHECK_DIR)/bev_bank/scan_fault
+
+SCAN_BANK_BENCH = python3 scripts/scan_bench.py --level bev_bank \
+  --netlist $(SCAN_BANK_DIR)/netlist.v --chains $(SCAN_BANK_DIR)/chains.txt \
+  --report $(BANK_FLOW)/reports/scan_chains.txt --shells $(SCAN_BANK_DIR)/macro_shells.v \
+  --models $(MACRO_MODELS) --cells $(SCAN_CELLS) --seed $(CHECK_SEED)
+
+scan-shift-bank:
+	$(call scan_trace,$(SCAN_BANK_DIR),$(BANK_FLOW)/placed.def,$(BANK_RAM_LEF))
+	$(SCAN_BANK_BENCH) --out $(SCAN_BANK_DIR)/bench
+	$(call scan_run,$(SCAN_BANK_DIR))
+
+# The top's bank chains run through the bank's own placed netlist.
+scan-shift-top: scan-shift-bank
+	@test -f $(TOP_NETLIST) || { echo "$(TOP_NETLIST) does not exist, so the top's chains can't be checked"; exit 1; }
+	$(call scan_trace,$(SCAN_TOP_DIR),$(TOP_FLOW)/placed.def,$(PARK_RAM_LEF) $(BANK_FLOW)/bev_bank.lef)
+	python3 scripts/scan_bench.py --level bev_gather \
+	  --netlist $(SCAN_TOP_DIR)/netlist.v --chains $(SCAN_TOP_DIR)/chains.txt \
+	  --report $(TOP_FLOW)/reports/scan_chains.txt --shells $(SCAN_TOP_DIR)/macro_shells.v \
+	  --partition-netlist $(SCAN_BANK_DIR)/netlist.v --partition-chains $(SCAN_BANK_DIR)/chains.txt \
+	  --partition-report $(BANK_FLOW)/reports/scan_chains.txt \
+	  --partition-shells $(SCAN_BANK_DIR)/macro_shells.v \
+	  --models $(MACRO_MODELS) --cells $(SCAN_CELLS) --seed $(CHECK_SEED) --out $(SCAN_TOP_DIR)/bench
+	$(call scan_run,$(SCAN_TOP_DIR))
+
+scan-shift: scan-shift-bank scan-shift-top
+
+# A copy of the bank's netlist has the SI of flops 100 and 300 of chain 1
+# exchanged, which cuts the chain to 196 flops and closes the rest on
+# itself. The simulation must fail that chain alone.
+scan-shift-fault:
+	$(call scan_trace,$(SCAN_FAULT_DIR),$(BANK_FLOW)/placed.def,$(BANK_RAM_LEF))
+	$(subst $(SCAN_BANK_DIR),$(SCAN_FAULT_DIR),$(SCAN_BANK_BENCH)) --swap-scan-inputs 1:100:300 \
+	  --out $(SCAN_FAULT_DIR)/bench
+	@if $(MAKE) --no-print-directory -f tools/checks.mk scan-fault-run; then \
+	  echo "the scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep -q "^ *1 .* FAIL shift" $(SCAN_FAULT_DIR)/sim.log \
+	  && test $$(grep -c "FAIL" $(SCAN_FAULT_DIR)/sim.log) -eq 1 \
+	  || { echo "the scan shift failed the cut netlist for another cause"; exit 1; }
+	@echo "the scan shift failed the cut chain 1 alone, as it must"
+
+.PHONY: scan-fault-run
+scan-fault-run:
+	$(call scan_run,$(SCAN_FAULT_DIR))
