@@ -44,9 +44,14 @@ its own domain, for assertion and release alike. The domain enters reset at
 the second rising edge of its clock at which the pin is sampled low, and
 leaves it at the second rising edge at which the pin is sampled high. From
 the edge that enters reset to the edge that leaves it, the domain is *in
-reset*: every flop of the domain is cleared synchronously, and every ready
-and valid output of the domain is 0. No port accepts a transfer while its
-domain is in reset.
+reset*: every control flop of the domain is cleared synchronously, and
+every ready and valid output of the domain is 0. Datapath registers, the
+shadow registers (section 8) and the fill epoch (section 6.3) are not
+cleared. No port accepts a transfer while its domain is in reset.
+
+The bank partition's ``core_rst_n`` is a synchronous reset driven by a top
+register. The bank registers it at its pin, and is in reset from the edge
+after the one that samples it low.
 
 The minimum assertion of ``core_rst_n`` is 4 ``core_clk`` cycles, and of
 ``ring_rst_n`` 4 ``ring_clk`` cycles. Two cycles cover the synchronizer, one
