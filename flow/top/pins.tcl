@@ -43,18 +43,20 @@ set west [ports_matching {tile_req_* tile_fill_*}]
 set_io_pin_constraint -pin_names $west \
   -region [format "left:%.3f-%.3f" [expr {2 * $core_margin}] [expr {$core_margin + $strip}]]
 
-# The scan ports of banks 0 to 2 under the stack, the clock where the two
-# parts of the strip meet, and the rest under the east part, west of the
+# The scan ports of banks 0 to 2 under the stack. The clock and the test
+# controls, which reach all four banks and the top's own flops, where the
+# two parts of the strip meet. The rest under the east part, west of the
 # park RAMs in the south-east corner.
 set stack_scan [concat [bits "scan_in\[%d\]" 0 11] [bits "scan_out\[%d\]" 0 11]]
 set_io_pin_constraint -pin_names $stack_scan \
   -region [format "bottom:%.3f-%.3f" [expr {2 * $core_margin}] [expr {$half_width - 4}]]
-set_io_pin_constraint -pin_names core_clk \
-  -region [format "bottom:%.3f-%.3f" [expr {$half_width - 2}] [expr {$half_width + 2}]]
+set shared {core_clk scan_en test_mode}
+set_io_pin_constraint -pin_names $shared \
+  -region [format "bottom:%.3f-%.3f" [expr {$half_width - 3}] [expr {$half_width + 3}]]
 
 set east {}
 foreach name [ports_matching [dict get $pin_edges south]] {
-  if {$name ni $stack_scan && $name ne "core_clk"} {
+  if {$name ni $stack_scan && $name ni $shared} {
     lappend east $name
   }
 }
