@@ -28,8 +28,9 @@ if {$enable_net eq "NULL"} {
 
 # The scan flop has D, SI, SE, CLK and QN against the plain flop's D, CLK
 # and QN, so the instance is made again under its own name. SI stays open
-# until the chains are stitched after global placement. Flops with an
-# asynchronous set or reset have no scan version and stay out of the chains.
+# until the chains are stitched after global placement, and the flop stays
+# in its placement region. Flops with an asynchronous set or reset have no
+# scan version and stay out of the chains.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} {
@@ -41,9 +42,13 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$flop findITerm $pin] connect $net
