@@ -11,17 +11,6 @@ SYNTH_THREADS ?= 8
         cell-mix-fault bank-stitched bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
-include tools/tools.mk
-include flow/flow.mk
-
-ifneq ($(wildcard formal/model.mk),)
-include formal/model.mk
-else
-.PHONY: model
-model:
-	@echo "formal/model.mk is missing"; false
-endif
-
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
@@ -30,10 +19,26 @@ BANK_RTL := rtl/bev_pkg.sv rtl/clock_gate.sv rtl/bank_ram.sv rtl/bev_bank.sv
 TOP_RTL  := rtl/bev_pkg.sv \
             $(sort $(filter-out rtl/bev_pkg.sv rtl/bev_bank.sv rtl/bank_ram.sv,$(wildcard rtl/*.sv)))
 
-BANK_RAM_LIB   := $(LIB_DIR)/fakeram_256x128.lib
+BANK_RAM_LIB    = $(LIB_DIR)/fakeram_256x128.lib
 BANK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-PARK_RAM_LIB   := $(LIB_DIR)/fakeregfile_128x64.lib
+PARK_RAM_LIB    = $(LIB_DIR)/fakeregfile_128x64.lib
 PARK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# ----------------------------------------------------------------------------
+# Stages and checks of the other parts
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+.PHONY: model
+model:
+	@echo "formal/model.mk is missing"; false
+endif
 
 BANK_SYNTH := build/bev_bank/synth
 TOP_SYNTH  := build/bev_gather/synth
@@ -166,7 +171,8 @@ early: early-bank early-top
 # ----------------------------------------------------------------------------
 
 CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-stitched \
-             eqcheck-bank-placed early-bank early-top floorplan-check-bank floorplan-check-fault
+             eqcheck-bank-placed early-bank early-top floorplan-check-bank floorplan-check-fault \
+             scan-shift-bank scan-shift-fault reset-x-check-bank reset-x-check-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:
