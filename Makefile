@@ -8,7 +8,7 @@ SYNTH_THREADS ?= 8
 
 .DEFAULT_GOAL := synth
 .PHONY: FORCE synth synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
-        cell-mix-fault bank-stitched bench bench-bank bench-top early early-bank early-top lock ci
+        cell-mix-fault bank-stitched model-test bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -167,10 +167,17 @@ early-top: $(TOP_SYNTH)/bev_gather.v
 early: early-bank early-top
 
 # ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := bench-bank bench-top synth-bank synth-top cell-mix-fault bank-stitched \
+CI_CHECKS := model-test bench-bank bench-top synth-bank synth-top cell-mix-fault bank-stitched \
              eqcheck-bank-placed early-bank early-top floorplan-check-bank floorplan-check-fault \
              scan-shift-bank scan-shift-fault reset-x-check-bank reset-x-check-fault
 
