@@ -1,0 +1,566 @@
+// ============================================================================
+// tile_dir.sv: tile directory, lookup pipeline and miss requests
+// ============================================================================
+
+module tile_dir #(
+  parameter int LANES = 2
+) (
+  input  logic                          core_clk,
+  input  logic                          rst_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  bev_pkg::config_t              cfg,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [LANES-1:0]              sample_valid,
+  input  bev_pkg::sample_t [LANES-1:0]  sample,
+  output logic [LANES-1:0]              sample_ready,
+  output logic [LANES-1:0]              outside_valid,
+  output logic [LANES-1:0][2:0]         outside_context,
+  input  logic                          flush_valid,
+  input  logic                          flush_frame,
+  output logic                          flush_done,
+  output logic                          lookup_idle,
+  output logic                          tile_req_valid,
+  input  logic                          tile_req_ready,
+  output logic [31:0]                   tile_req_data,
+  input  logic [7:0]                    epoch,
+  output logic [bev_pkg::SLOTS-1:0]     slot_pending,
+  output logic [bev_pkg::SLOTS-1:0]     slot_resident,
+  input  logic                          land_valid,
+  input  logic [3:0]                    land_slot,
+  output logic [LANES-1:0]              point_valid,
+  output bev_pkg::request_t [LANES-1:0] point_request,
+  input  logic [LANES-1:0]              point_ready,
+  output logic [LANES-1:0]              park_valid,
+  output bev_pkg::request_t [LANES-1:0] park_request,
+  input  logic [bev_pkg::SLOTS-1:0]     region_full,
+  input  logic [LANES-1:0]              issue_valid,
+  input  logic [LANES-1:0][3:0]         issue_slot
+);
+
+  import bev_pkg::*;
+
+  localparam int REF_W = 6;
+
+  typedef struct packed {
+    logic        frame;
+    logic [2:0]  camera;
+    logic [7:0]  tile_y;
+    logic [7:0]  tile_x;
+  } tag_t;
+
+  typedef struct packed {
+    logic [3:0]  pixel_x;
+    logic [3:0]  pixel_y;
+    logic [5:0]  frac_x;
+    logic [5:0]  frac_y;
+    logic [2:0]  cell_context;
+  } footprint_t;
+
+  function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] candidates);
+    logic [SLOTS-1:0] seen;
+    seen = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      lowest_slot[s] = candidates[s] & ~seen[s];
+      if (s + 1 < SLOTS) begin
+        seen[s + 1] = seen[s] | candidates[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] highest_slot(input logic [SLOTS-1:0] candidates);
+    logic [SLOTS-1:0] seen;
+    seen = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      highest_slot[s] = candidates[s] & ~seen[s];
+      if (s > 0) begin
+        seen[s - 1] = seen[s] | candidates[s];
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] slot_index(input logic [SLOTS-1:0] one_hot);
+    slot_index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (one_hot[s]) begin
+        slot_index = slot_index | 4'(s);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Directory tables
+  // ==========================================================================
+
+  logic [SLOTS-1:0]             slot_valid;
+  logic [SLOTS-1:0]             slot_ready;
+  logic [SLOTS-1:0]             slot_owed;
+  tag_t [SLOTS-1:0]             slot_tag;
+  logic [SLOTS-1:0][REF_W-1:0]  slot_refs;
+
+  assign slot_pending  = slot_valid & ~slot_ready;
+  assign slot_resident = slot_valid & slot_ready;
+
+  // ==========================================================================
+  // Lookup stage registers
+  // ==========================================================================
+
+  logic [LANES-1:0]              match_valid;
+  tag_t [LANES-1:0]              match_tag;
+  footprint_t [LANES-1:0]        match_foot;
+
+  logic [LANES-1:0]              commit_valid;
+  logic [LANES-1:0][3:0]         commit_slot;
+  logic [LANES-1:0]              commit_allocate;
+  logic [LANES-1:0]              commit_fresh;
+  logic [LANES-1:0]              commit_done;
+  tag_t [LANES-1:0]              commit_tag;
+  footprint_t [LANES-1:0]        commit_foot;
+
+  // ==========================================================================
+  // Commit and park stage
+  // ==========================================================================
+
+  // The slot state is read again here, so a sample whose slot has landed
+  // since its lookup goes to its bank and not to the park RAM.
+  logic [LANES-1:0] commit_pending;
+  logic [LANES-1:0] to_lane;
+  logic [LANES-1:0] to_park;
+  logic [LANES-1:0] commit_leave;
+  logic [LANES-1:0] commit_free;
+  logic [LANES-1:0] commit_now;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      commit_now[l]     = commit_valid[l] & ~commit_done[l];
+      commit_pending[l] = (commit_fresh[l] & ~commit_done[l]) | slot_pending[commit_slot[l]];
+      to_lane[l]        = commit_valid[l] & ~commit_pending[l] & point_ready[l];
+      to_park[l]        = commit_valid[l] & commit_pending[l] & ~region_full[commit_slot[l]];
+      for (int k = 0; k < l; k++) begin
+        if (to_park[k] && commit_slot[k][3:2] == commit_slot[l][3:2]) begin
+          to_park[l] = 1'b0;
+        end
+      end
+      commit_leave[l] = to_lane[l] | to_park[l];
+      commit_free[l]  = ~commit_valid[l] | commit_leave[l];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      point_valid[l]           = commit_valid[l] & ~commit_pending[l];
+      point_request[l].bank    = commit_slot[l][3:2];
+      point_request[l].slot    = commit_slot[l][1:0];
+      point_request[l].pixel_x = commit_foot[l].pixel_x;
+      point_request[l].pixel_y = commit_foot[l].pixel_y;
+      point_request[l].frac_x  = commit_foot[l].frac_x;
+      point_request[l].frac_y  = commit_foot[l].frac_y;
+      point_request[l].cell_context = commit_foot[l].cell_context;
+      park_valid[l]            = to_park[l];
+      park_request[l]          = point_request[l];
+    end
+  end
+
+  // ==========================================================================
+  // Lookup stage
+  // ==========================================================================
+
+  // Hits, forwarding from the commit stage, and the slots it holds
+  logic [LANES-1:0][SLOTS-1:0] hit;
+  logic [LANES-1:0][LANES-1:0] forward;
+  logic [SLOTS-1:0]            allocating;
+  logic [SLOTS-1:0]            held;
+  logic [SLOTS-1:0]            hit_any;
+
+  always_comb begin
+    allocating = '0;
+    held       = '0;
+    for (int j = 0; j < LANES; j++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (commit_valid[j] && commit_slot[j] == 4'(s)) begin
+          held[s]       = 1'b1;
+          allocating[s] = allocating[s] | commit_allocate[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    hit_any = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        hit[l][s] = match_valid[l] & slot_valid[s] & ~allocating[s] & (slot_tag[s] == match_tag[l]);
+      end
+      hit_any = hit_any | hit[l];
+      for (int j = 0; j < LANES; j++) begin
+        forward[l][j] = match_valid[l] & commit_valid[j] & (commit_tag[j] == match_tag[l]);
+      end
+    end
+  end
+
+  // Victims: unreferenced, not hit in this cycle and not held by the commit
+  // stage, whose counts are not written yet. Even lanes take the lowest
+  // eligible slot and odd lanes the highest, an invalid slot first.
+  logic [SLOTS-1:0]            free_slot;
+  logic [LANES-1:0][SLOTS-1:0] eligible;
+  logic [LANES-1:0][SLOTS-1:0] candidates;
+  logic [LANES-1:0][SLOTS-1:0] victim;
+  logic [LANES-1:0][3:0]       camera_mask;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      free_slot[s] = ~slot_valid[s] | (slot_ready[s] & (slot_refs[s] == '0));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      camera_mask[l] = '0;
+      if (match_tag[l].camera < 3'(CAMERAS)) begin
+        camera_mask[l] = cfg.bank_mask[match_tag[l].camera];
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        eligible[l][s] = match_valid[l] & free_slot[s] & ~held[s] & ~hit_any[s] & camera_mask[l][s / BANK_SLOTS];
+      end
+      if ((eligible[l] & ~slot_valid) != '0) begin
+        candidates[l] = eligible[l] & ~slot_valid;
+      end else begin
+        candidates[l] = eligible[l];
+      end
+      if (l % 2 == 0) begin
+        victim[l] = lowest_slot(candidates[l]);
+      end else begin
+        victim[l] = highest_slot(candidates[l]);
+      end
+    end
+  end
+
+  // Resolution: follow an equal lower lane, else forward, else hit, else
+  // allocate. A lane follows its leader into the commit stage in the same
+  // cycle or not at all.
+  logic [LANES-1:0]              resolved;
+  logic [LANES-1:0]              allocate;
+  logic [LANES-1:0]              fresh;
+  logic [LANES-1:0][3:0]         resolved_slot;
+  logic [LANES-1:0][SLOTS-1:0]   allocated;
+  logic [LANES-1:0]              follows;
+  logic [LANES-1:0][1:0]         leader;
+  logic [LANES-1:0]              movable;
+  logic [LANES-1:0]              advance;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic forwarded;
+      forwarded        = 1'b0;
+      follows[l]       = 1'b0;
+      leader[l]        = '0;
+      resolved[l]      = 1'b0;
+      allocate[l]      = 1'b0;
+      fresh[l]         = 1'b0;
+      resolved_slot[l] = '0;
+      allocated[l]     = '0;
+      for (int k = 0; k < l; k++) begin
+        if (!follows[l] && match_valid[k] && match_tag[k] == match_tag[l]) begin
+          follows[l]       = 1'b1;
+          leader[l]        = 2'(k);
+          resolved[l]      = resolved[k];
+          fresh[l]         = fresh[k];
+          resolved_slot[l] = resolved_slot[k];
+        end
+      end
+      if (!follows[l]) begin
+        for (int j = 0; j < LANES; j++) begin
+          if (!forwarded && forward[l][j]) begin
+            forwarded        = 1'b1;
+            resolved_slot[l] = commit_slot[j];
+          end
+        end
+        if (forwarded) begin
+          resolved[l] = 1'b1;
+        end else if (hit[l] != '0) begin
+          resolved[l]      = 1'b1;
+          resolved_slot[l] = slot_index(hit[l]);
+        end else if (victim[l] != '0) begin
+          resolved[l]      = 1'b1;
+          allocate[l]      = 1'b1;
+          fresh[l]         = 1'b1;
+          allocated[l]     = victim[l];
+          resolved_slot[l] = slot_index(victim[l]);
+          // A victim that a lower allocating lane also picked is left to it
+          for (int k = 0; k < l; k++) begin
+            if ((allocated[k] & victim[l]) != '0) begin
+              resolved[l]  = 1'b0;
+              allocate[l]  = 1'b0;
+              fresh[l]     = 1'b0;
+              allocated[l] = '0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The leader is the lowest equal lane, which follows nobody
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      movable[l] = match_valid[l] & resolved[l] & commit_free[l];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      advance[l] = movable[l];
+      for (int k = 0; k < l; k++) begin
+        if (follows[l] && leader[l] == 2'(k)) begin
+          advance[l] = movable[l] & movable[k];
+        end
+      end
+    end
+  end
+
+  assign sample_ready = ~match_valid | advance;
+  assign lookup_idle  = (match_valid == '0) && (commit_valid == '0);
+
+  // ==========================================================================
+  // Pipeline registers
+  // ==========================================================================
+
+  logic [LANES-1:0] take_inside;
+  logic [LANES-1:0] take_outside;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      take_inside[l]  = sample_valid[l] & sample_ready[l] & sample[l].visible;
+      take_outside[l] = sample_valid[l] & sample_ready[l] & ~sample[l].visible;
+    end
+  end
+
+  logic [LANES-1:0] outside_valid_q;
+  logic [LANES-1:0][2:0] outside_context_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      match_valid     <= '0;
+      commit_valid    <= '0;
+      commit_done     <= '0;
+      outside_valid_q <= '0;
+    end else begin
+      outside_valid_q <= take_outside;
+      for (int l = 0; l < LANES; l++) begin
+        if (take_inside[l]) begin
+          match_valid[l] <= 1'b1;
+        end else if (advance[l]) begin
+          match_valid[l] <= 1'b0;
+        end
+        if (commit_free[l]) begin
+          commit_valid[l] <= advance[l];
+          commit_done[l]  <= 1'b0;
+        end else begin
+          commit_done[l]  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      outside_context_q[l] <= sample[l].cell_context;
+      if (take_inside[l]) begin
+        match_tag[l].frame   <= sample[l].frame;
+        match_tag[l].camera  <= sample[l].camera;
+        match_tag[l].tile_y  <= sample[l].tile_y;
+        match_tag[l].tile_x  <= sample[l].tile_x;
+        match_foot[l].pixel_x <= sample[l].pixel_x;
+        match_foot[l].pixel_y <= sample[l].pixel_y;
+        match_foot[l].frac_x  <= sample[l].frac_x;
+        match_foot[l].frac_y  <= sample[l].frac_y;
+        match_foot[l].cell_context <= sample[l].cell_context;
+      end
+      if (commit_free[l] && advance[l]) begin
+        commit_slot[l]     <= resolved_slot[l];
+        commit_allocate[l] <= allocate[l];
+        commit_fresh[l]    <= fresh[l];
+        commit_tag[l]      <= match_tag[l];
+        commit_foot[l]     <= match_foot[l];
+      end
+    end
+  end
+
+  assign outside_valid   = outside_valid_q;
+  assign outside_context = outside_context_q;
+
+  // ==========================================================================
+  // Frame parity flush
+  // ==========================================================================
+
+  // The slots of the waiting cell's parity are dropped once none is pending
+  // or referenced and no lookup is in flight, so no tile two frames old hits.
+  logic flush_ready;
+  logic flush_fire;
+  logic flush_done_q;
+
+  always_comb begin
+    flush_ready = lookup_idle;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_valid[s] && slot_tag[s].frame == flush_frame && !(slot_ready[s] && slot_refs[s] == '0)) begin
+        flush_ready = 1'b0;
+      end
+    end
+  end
+
+  assign flush_fire = flush_valid & ~flush_done_q & flush_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      flush_done_q <= 1'b0;
+    end else begin
+      flush_done_q <= flush_fire;
+    end
+  end
+
+  assign flush_done = flush_done_q;
+
+  // ==========================================================================
+  // Slot state and reference counts
+  // ==========================================================================
+
+  logic [SLOTS-1:0] allocate_write;
+  tag_t [SLOTS-1:0] allocate_tag;
+  logic [SLOTS-1:0] request_taken;
+
+  always_comb begin
+    allocate_write = '0;
+    allocate_tag   = slot_tag;
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (commit_now[l] && commit_allocate[l] && commit_slot[l] == 4'(s)) begin
+          allocate_write[s] = 1'b1;
+          allocate_tag[s]   = commit_tag[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_ready <= '0;
+      slot_owed  <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (allocate_write[s]) begin
+          slot_valid[s] <= 1'b1;
+          slot_ready[s] <= 1'b0;
+          slot_owed[s]  <= 1'b1;
+        end else begin
+          if (land_valid && land_slot == 4'(s)) begin
+            slot_ready[s] <= 1'b1;
+          end
+          if (flush_fire && slot_tag[s].frame == flush_frame) begin
+            slot_valid[s] <= 1'b0;
+          end
+          if (request_taken[s]) begin
+            slot_owed[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    slot_tag <= allocate_tag;
+  end
+
+  logic [SLOTS-1:0][1:0] refs_up;
+  logic [SLOTS-1:0]      refs_down;
+
+  always_comb begin
+    refs_up   = '0;
+    refs_down = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (commit_now[l] && commit_slot[l] == 4'(s)) begin
+          refs_up[s] = refs_up[s] + 2'd1;
+        end
+        if (issue_valid[l] && issue_slot[l] == 4'(s)) begin
+          refs_down[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_refs <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_refs[s] <= slot_refs[s] + REF_W'(refs_up[s]) - REF_W'(refs_down[s]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tile request port
+  // ==========================================================================
+
+  logic        request_valid_q;
+  logic [31:0] request_data_q;
+  logic        request_load;
+  logic [3:0]  request_slot;
+
+  assign request_load  = (slot_owed != '0) && (!request_valid_q || tile_req_ready);
+  assign request_slot  = slot_index(lowest_slot(slot_owed));
+  assign request_taken = request_load ? lowest_slot(slot_owed) : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else if (request_load) begin
+      request_valid_q <= 1'b1;
+    end else if (tile_req_ready) begin
+      request_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_load) begin
+      request_data_q <= {epoch, request_slot, slot_tag[request_slot]};
+    end
+  end
+
+  assign tile_req_valid = request_valid_q & rst_n;
+  assign tile_req_data  = request_data_q;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  function automatic logic tags_unique(input logic [SLOTS-1:0] valid, input tag_t [SLOTS-1:0] tags);
+    tags_unique = 1'b1;
+    for (int a = 0; a < SLOTS; a++) begin
+      for (int b = a + 1; b < SLOTS; b++) begin
+        if (valid[a] && valid[b] && tags[a] == tags[b]) begin
+          tags_unique = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic refs_safe(input logic [SLOTS-1:0][REF_W-1:0] refs, input logic [SLOTS-1:0][1:0] up, input logic [SLOTS-1:0] down);
+    refs_safe = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (down[s] && refs[s] == '0) begin
+        refs_safe = 1'b0;
+      end
+      if (7'(refs[s]) + 7'(up[s]) > 7'(PARK_DEPTH + 2 * LANES + 1)) begin
+        refs_safe = 1'b0;
+      end
+    end
+  endfunction
+
+  // No two valid slots hold one tag
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                   tags_unique(slot_valid, slot_tag));
+
+  // A reference count never underflows or passes the samples that can hold it
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                   refs_safe(slot_refs, refs_up, refs_down));
+
+  // Every victim is invalid or resident and unreferenced
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                   (allocate_write & ~free_slot) == '0);
+
+endmodule
