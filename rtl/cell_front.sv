@@ -31,12 +31,17 @@ module cell_front #(
 
   import bev_pkg::*;
 
+  localparam logic [2:0] LAST_POINT = 3'(POINTS - 1);
+
   // ==========================================================================
-  // Held cell word
+  // Cell intake
   // ==========================================================================
 
-  // The port takes a word only into an empty holding register, so its ready
-  // is a flop. A held cell waits here for the lanes, a context and a flush.
+  // The ready is a flop, so it is set a cycle ahead for the word that waits
+  // on the port, whose sender holds it until the transfer. A word is taken
+  // only into an empty holding register, and a word of the other frame
+  // parity only once its flush has completed. The held cell then waits for
+  // the lanes and a context.
   logic               ready_q;
   logic               held_q;
   logic [9:0]         held_grid_x_q;
@@ -48,6 +53,7 @@ module cell_front #(
   logic take;
   logic dispatch;
   logic held_next;
+  logic frame_change;
 
   assign cell_in_ready = ready_q & rst_n;
   assign take          = cell_in_valid & cell_in_ready;
@@ -58,7 +64,7 @@ module cell_front #(
       ready_q <= 1'b0;
       held_q  <= 1'b0;
     end else begin
-      ready_q <= ~held_next & configured & ~commit_request;
+      ready_q <= cell_in_valid & ~held_next & ~frame_change & configured & ~commit_request;
       held_q  <= held_next;
     end
   end
@@ -108,16 +114,18 @@ module cell_front #(
   // Frame parity flush
   // ==========================================================================
 
+  // The flush waits until every point of the accepted cells has passed the
+  // lookup. The first cell after a reset needs none, since every slot is
+  // invalid then.
   logic last_frame_q;
   logic last_frame_known_q;
   logic flush_valid_q;
   logic flush_frame_q;
-  logic frame_change;
   logic lanes_empty;
 
   logic [LANES-1:0] lane_valid_q;
 
-  assign frame_change = last_frame_known_q & (held_frame_q != last_frame_q);
+  assign frame_change = last_frame_known_q & (cell_in_data[42] != last_frame_q);
   assign lanes_empty  = ~|lane_valid_q;
 
   always_ff @(posedge core_clk) begin
@@ -130,12 +138,12 @@ module cell_front #(
       if (flush_valid_q && flush_done) begin
         flush_valid_q <= 1'b0;
         last_frame_q  <= flush_frame_q;
-      end else if (held_q && frame_change && !flush_valid_q && lanes_empty && pipe_idle) begin
+      end else if (cell_in_valid && frame_change && !flush_valid_q && !held_q && lanes_empty && pipe_idle) begin
         flush_valid_q <= 1'b1;
-        flush_frame_q <= held_frame_q;
+        flush_frame_q <= cell_in_data[42];
       end
-      if (dispatch) begin
-        last_frame_q       <= held_frame_q;
+      if (take) begin
+        last_frame_q       <= cell_in_data[42];
         last_frame_known_q <= 1'b1;
       end
     end
@@ -159,16 +167,16 @@ module cell_front #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_done
     assign lane_step[lane] = lane_valid_q[lane] & point_ready[lane];
-    assign lane_last[lane] = (lane_k_q[lane] == 3'd7) & (lane_pending_q[lane] == '0);
+    assign lane_last[lane] = (lane_k_q[lane] == LAST_POINT) & (lane_pending_q[lane] == '0);
     assign lane_done[lane] = ~lane_valid_q[lane] | (lane_last[lane] & point_ready[lane]);
   end
 
   // A cell leaves the holding register in the cycle that the lanes take the
   // last point of the previous one, so back-to-back cells leave no gap.
-  assign dispatch = held_q & (&lane_done) & context_free & ~frame_change & ~flush_valid_q;
+  assign dispatch = held_q & (&lane_done) & context_free;
 
   assign context_alloc  = dispatch;
-  assign context_points = {camera_count, 3'b000};
+  assign context_points = 6'(int'(camera_count) * POINTS);
 
   assign front_idle = ~ready_q & ~held_q & lanes_empty & ~flush_valid_q;
 
@@ -215,7 +223,7 @@ module cell_front #(
         lane_k_q[lane]       <= '0;
         lane_pending_q[lane] <= without_lowest(lane_mask[lane]);
       end else if (lane_step[lane]) begin
-        if (lane_k_q[lane] != 3'd7) begin
+        if (lane_k_q[lane] != LAST_POINT) begin
           lane_k_q[lane] <= lane_k_q[lane] + 3'd1;
         end else if (lane_pending_q[lane] != '0) begin
           lane_camera_q[lane]  <= lowest_camera(lane_pending_q[lane]);
@@ -231,7 +239,7 @@ module cell_front #(
       if (dispatch) begin
         lane_z_q[lane] <= held_ground_z_q;
       end else if (lane_step[lane]) begin
-        if (lane_k_q[lane] != 3'd7) begin
+        if (lane_k_q[lane] != LAST_POINT) begin
           lane_z_q[lane] <= lane_z_q[lane] + cfg.pillar_step;
         end else begin
           lane_z_q[lane] <= cell_ground_z_q;

@@ -49,6 +49,7 @@ module cfg_ring (
   logic        mine_q;
   logic [7:0]  address_q;
   logic [7:0]  data_low_q;
+  logic [7:0]  data_high_q;
   logic        commit_arrives;
   logic        write_shadow;
   logic        read_replace;
@@ -82,6 +83,9 @@ module cfg_ring (
     end
     if (in_take && position_q == 2'd2) begin
       data_low_q <= ring_in_data;
+    end
+    if (in_take && position_q == 2'd3) begin
+      data_high_q <= ring_in_data;
     end
   end
 
@@ -226,8 +230,9 @@ module cfg_ring (
   // Commit request (ring_clk)
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     COMMIT_IDLE,
+    COMMIT_COLLECT,
     COMMIT_REQUEST,
     COMMIT_RELEASE,
     COMMIT_FORWARD
@@ -236,13 +241,27 @@ module cfg_ring (
   commit_state_t commit_state_q;
   logic          request_q;
   logic          ack_seen;
+  logic          withhold;
   logic          inject;
+  logic [1:0]    inject_position_q;
+  logic [7:0]    inject_data;
   logic          skid_valid_q;
 
-  // The commit byte stays in the node until the core has acknowledged and
-  // the acknowledge has fallen again. Input stops meanwhile, so no shadow
-  // register changes under a pending copy.
-  assign inject = (commit_state_q == COMMIT_FORWARD) & ~skid_valid_q;
+  // A commit packet is taken in whole and kept out of the output buffer.
+  // The request rises once its last byte is in, and the packet leaves once
+  // the acknowledge has risen and fallen again. Input stops from its last
+  // byte on, so no shadow register changes under a pending copy.
+  assign withhold = commit_arrives | (commit_state_q == COMMIT_COLLECT);
+  assign inject   = (commit_state_q == COMMIT_FORWARD) & ~skid_valid_q;
+
+  always_comb begin
+    case (inject_position_q)
+      2'd0:    inject_data = COMMIT_BYTE;
+      2'd1:    inject_data = address_q;
+      2'd2:    inject_data = data_low_q;
+      default: inject_data = data_high_q;
+    endcase
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -252,6 +271,11 @@ module cfg_ring (
       case (commit_state_q)
         COMMIT_IDLE: begin
           if (commit_arrives) begin
+            commit_state_q <= COMMIT_COLLECT;
+          end
+        end
+        COMMIT_COLLECT: begin
+          if (in_take && position_q == 2'd3) begin
             commit_state_q <= COMMIT_REQUEST;
           end
         end
@@ -269,11 +293,19 @@ module cfg_ring (
           end
         end
         default: begin
-          if (inject) begin
+          if (inject && inject_position_q == 2'd3) begin
             commit_state_q <= COMMIT_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      inject_position_q <= '0;
+    end else if (inject) begin
+      inject_position_q <= inject_position_q + 2'd1;
     end
   end
 
@@ -288,8 +320,8 @@ module cfg_ring (
   logic [7:0] push_data;
   logic       pop;
 
-  assign push      = (in_take & ~commit_arrives) | inject;
-  assign push_data = inject ? COMMIT_BYTE : forward_data;
+  assign push      = (in_take & ~withhold) | inject;
+  assign push_data = inject ? inject_data : forward_data;
   assign pop       = out_valid_q & ring_out_ready;
 
   always_ff @(posedge ring_clk) begin
@@ -312,7 +344,7 @@ module cfg_ring (
     end
   end
 
-  assign ring_in_ready  = ring_rst_n & ~skid_valid_q & (commit_state_q == COMMIT_IDLE);
+  assign ring_in_ready  = ring_rst_n & ~skid_valid_q & (commit_state_q <= COMMIT_COLLECT);
   assign ring_out_valid = ring_rst_n & out_valid_q;
   assign ring_out_data  = out_data_q;
 
