@@ -30,8 +30,8 @@
 # ----------------------------------------------------------------------------
 
 # Signoff names the mode. The layout flow reads the file with none, which
-# times the functional clock and leaves scan_en and test_mode free, so that
-# shift paths get hold repair too.
+# times the functional clock and leaves scan_en free, so that shift paths
+# get hold repair too.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -78,9 +78,14 @@ if {[llength $ram_cells]} {
 # Test mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan shift off and the clock gates on their enables.
+# Functional mode holds scan shift off.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# Test mode only opens the clock gates, which shift mode times at its own
+# clock, so every other mode holds it off.
+if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # Signoff names the mode. The layout flow reads the file with none, which
-# times the functional clocks and leaves scan_en and test_mode free, so that
-# shift paths get hold repair too.
+# times the functional clocks and leaves scan_en free, so that shift paths
+# get hold repair too.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -58,10 +58,15 @@ if {[llength $ram_cells]} {
 # Test mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan shift off, the reset synchronizers in use and
-# the clock gates on their enables.
+# Functional mode holds scan shift off.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# Test mode only bypasses the reset synchronizers and opens the clock gates,
+# which shift mode times at its own clocks. Held off outside shift, it
+# leaves no port-to-port path through the bypass in the functional budgets.
+if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
