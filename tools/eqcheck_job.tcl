@@ -104,7 +104,7 @@ set lines [list \
   "  - [quoted {in/netlist.v in/reference.v.boxes}]" \
   "verilog_design1_top: $top" \
   "verilog_design2_top: $top" \
-  "liberty_files: [quoted [dict get $options libraries]]" \
+  "liberty_files: [quoted [lmap library [dict get $options libraries] { file normalize $library }]]" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
