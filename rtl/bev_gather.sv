@@ -63,15 +63,12 @@ module bev_gather #(
   );
 
   // Each bank takes its reset from a register of its own, which is placed
-  // near the bank's pins.
+  // near the bank's pins. The register copies the synchronized reset, so an
+  // unknown reset stays unknown in simulation rather than releasing a bank.
   logic [BANKS-1:0] bank_reset_n_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      bank_reset_n_q <= '0;
-    end else begin
-      bank_reset_n_q <= '1;
-    end
+    bank_reset_n_q <= {BANKS{core_reset_n}};
   end
 
   // ==========================================================================
