@@ -92,7 +92,7 @@ type
     pending_at_lookup : boolean;
   end;
 
-  -- Lane request register, and the replay register in front of it
+  -- Lane request register, and the replay registers in front of it
   request_t : record
     valid  : boolean;
     waited : boolean;
@@ -149,7 +149,8 @@ var
   match       : array [lane_t] of match_t;
   commit      : array [lane_t] of commit_t;
   lane_req    : array [lane_t] of request_t;
-  replay      : request_t;
+  choice      : request_t;     -- region chosen, RAM read next cycle
+  replay      : request_t;     -- RAM read data
   ram         : array [slot_t] of array [beat_t] of label_t;
   epoch       : epoch_t;
   beat_count  : beat_t;
@@ -213,6 +214,9 @@ begin
   if replay.valid & replay.slot = slot then
     n := n + 1;
   endif;
+  if choice.valid & choice.slot = slot then
+    n := n + 1;
+  endif;
   return n;
 end;
 
@@ -271,6 +275,7 @@ begin
     undefine commit[l].pending_at_lookup;
     clear_request(lane_req[l]);
   endfor;
+  clear_request(choice);
   clear_request(replay);
   clear_fill_input();
   clear_fill_beat();
@@ -352,6 +357,8 @@ var
   next_commit  : array [lane_t] of commit_t;
   next_req     : array [lane_t] of request_t;
   next_replay  : request_t;
+  next_choice  : request_t;
+  read_start   : boolean;
   flush_fire   : boolean;
   parity       : parity_t;
   ready_slot   : boolean;
@@ -693,12 +700,19 @@ begin
     endif;
   endfor;
 
-  -- Replay: read the lowest resident region with entries
+  -- Replay: choose the lowest resident region with entries, read it the
+  -- next cycle into the replay register
   next_replay := replay;
+  next_choice := choice;
   if replay_taken then
     clear_request(next_replay);
   endif;
-  if !next_replay.valid then
+  read_start := choice.valid & !next_replay.valid;
+  if read_start then
+    next_replay := choice;
+    clear_request(next_choice);
+  endif;
+  if !next_choice.valid then
     ready_slot := false;
     for t : slot_t do
       if !REPLAY_UNTIL_EMPTY & replaying[t] & region[t].count = 0 then
@@ -707,9 +721,9 @@ begin
       if !ready_slot & directory[t].state = RESIDENT & region[t].count > 0
        & (REPLAY_UNTIL_EMPTY | replaying[t]) then
         ready_slot := true;
-        next_replay.valid := true;
-        next_replay.slot := t;
-        next_replay.sample := region[t].entry[0];
+        next_choice.valid := true;
+        next_choice.slot := t;
+        next_choice.sample := region[t].entry[0];
         for i : 0 .. PARK_DEPTH - 1 do
           if i + 1 < PARK_DEPTH then
             next_region[t].entry[i] := region[t].entry[i + 1];
@@ -821,6 +835,7 @@ begin
   match := next_match;
   commit := next_commit;
   lane_req := next_req;
+  choice := next_choice;
   replay := next_replay;
 end;
 end;
@@ -873,5 +888,5 @@ liveness "every accepted point is served"
   forall l : lane_t do
     !match[l].valid & !commit[l].valid & !lane_req[l].valid
   endforall
-  & !replay.valid
+  & !choice.valid & !replay.valid
   & forall s : slot_t do region[s].count = 0 endforall;
