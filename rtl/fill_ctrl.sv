@@ -14,8 +14,8 @@ module fill_ctrl (
   input  logic [bev_pkg::SLOTS-1:0] slot_pending,
   output logic                      land_valid,
   output logic [3:0]                land_slot,
-  output logic                      beat_valid,
-  output logic [3:0]                beat_slot,
+  output logic [bev_pkg::BANKS-1:0] beat_valid,
+  output logic [1:0]                beat_slot,
   output logic [6:0]                beat_index,
   output logic [255:0]              beat_data
 );
@@ -60,12 +60,12 @@ module fill_ctrl (
     end
   end
 
+  // The data flops load in every cycle, so the late port valid drives the
+  // valid flop alone
   always_ff @(posedge core_clk) begin
-    if (tile_fill_valid) begin
-      input_tag_q  <= tile_fill_tag;
-      input_last_q <= tile_fill_last;
-      input_data_q <= tile_fill_data;
-    end
+    input_tag_q  <= tile_fill_tag;
+    input_last_q <= tile_fill_last;
+    input_data_q <= tile_fill_data;
   end
 
   // ==========================================================================
@@ -96,17 +96,20 @@ module fill_ctrl (
   // Beat register
   // ==========================================================================
 
-  logic         beat_valid_q;
+  logic [bev_pkg::BANKS-1:0] beat_bank_q;
   logic [3:0]   beat_slot_q;
   logic [6:0]   beat_index_q;
   logic         beat_last_q;
   logic [255:0] beat_data_q;
 
+  // One valid a bank, so the crossbar blocks the bank straight from a flop
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      beat_valid_q <= 1'b0;
+      beat_bank_q <= '0;
     end else begin
-      beat_valid_q <= input_match;
+      for (int b = 0; b < bev_pkg::BANKS; b++) begin
+        beat_bank_q[b] <= input_match && input_tag_q[3:2] == 2'(b);
+      end
     end
   end
 
@@ -121,10 +124,10 @@ module fill_ctrl (
 
   // The slot lands at the edge where its last beat enters the bank request
   // register, so every later read of the slot follows that beat to the RAM.
-  assign land_valid = beat_valid_q & beat_last_q;
+  assign land_valid = (beat_bank_q != '0) & beat_last_q;
   assign land_slot  = beat_slot_q;
-  assign beat_valid = beat_valid_q;
-  assign beat_slot  = beat_slot_q;
+  assign beat_valid = beat_bank_q;
+  assign beat_slot  = beat_slot_q[1:0];
   assign beat_index = beat_index_q;
   assign beat_data  = beat_data_q;
 

@@ -40,11 +40,17 @@ module park_store #(
   // Park writes
   // ==========================================================================
 
-  // The directory parks at most one sample a bank in a cycle
+  // The directory parks at most one sample a bank in a cycle. The write
+  // reaches the RAM one cycle later from a register. A replay reads the entry
+  // no earlier than the cycle after that, because a region is chosen one
+  // cycle before it is read.
   logic [BANKS-1:0]              write_enable;
   logic [BANKS-1:0][6:0]         write_address;
-  logic [BANKS-1:0][63:0]        write_data;
+  request_t [BANKS-1:0]          write_data;
   logic [SLOTS-1:0]              region_write;
+  logic [BANKS-1:0]              write_enable_q;
+  logic [BANKS-1:0][6:0]         write_address_q;
+  request_t [BANKS-1:0]          write_data_q;
 
   always_comb begin
     write_enable  = '0;
@@ -56,15 +62,30 @@ module park_store #(
         if (park_valid[l] && park_request[l].bank == 2'(b)) begin
           write_enable[b]  = 1'b1;
           write_address[b] = {park_request[l].slot, region_tail[{park_request[l].bank, park_request[l].slot}]};
-          write_data[b]    = 64'(park_request[l]);
+          write_data[b]    = park_request[l];
         end
       end
     end
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < BANK_SLOTS; s++) begin
-        region_write[b * BANK_SLOTS + s] = write_enable[b] && write_address[b][6:5] == 2'(s);
+    for (int l = 0; l < LANES; l++) begin
+      for (int r = 0; r < SLOTS; r++) begin
+        if (park_valid[l] && {park_request[l].bank, park_request[l].slot} == 4'(r)) begin
+          region_write[r] = 1'b1;
+        end
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_enable_q <= '0;
+    end else begin
+      write_enable_q <= write_enable;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_address_q <= write_address;
+    write_data_q    <= write_data;
   end
 
   // ==========================================================================
@@ -72,16 +93,24 @@ module park_store #(
   // ==========================================================================
 
   // A resident slot replays while its region holds entries, so a sample
-  // parked after the landing is still replayed. The RAM's read data holds
-  // until the next read, so a replay waits there for a lane register.
+  // parked after the landing is still replayed. A region is chosen one cycle
+  // and read the next, from registers. The RAM's read data holds until the
+  // next read, so a replay waits there for a lane register.
   logic [SLOTS-1:0]       region_ready;
   logic [SLOTS-1:0]       region_read;
+  logic [3:0]             pick_region;
+  logic                   pick_start;
+  logic                   choice_valid_q;
+  logic [3:0]             choice_region_q;
+  logic [INDEX_W-1:0]     choice_index_q;
   logic                   read_start;
-  logic [3:0]             read_region;
   logic [BANKS-1:0]       read_enable;
   logic [BANKS-1:0][6:0]  read_address;
   logic                   replay_valid_q;
   logic [1:0]             replay_bank_q;
+
+  assign read_start = choice_valid_q & (~replay_valid_q | replay_taken);
+  assign pick_start = (region_ready != '0) & (~choice_valid_q | read_start);
 
   always_comb begin
     region_ready = slot_resident;
@@ -90,38 +119,55 @@ module park_store #(
         region_ready[r] = 1'b0;
       end
     end
-    read_start  = (region_ready != '0) && (!replay_valid_q || replay_taken);
-    region_read = '0;
-    read_region = '0;
+    pick_region = '0;
     for (int r = SLOTS - 1; r >= 0; r--) begin
       if (region_ready[r]) begin
-        read_region = 4'(r);
+        pick_region = 4'(r);
       end
     end
-    if (read_start) begin
-      region_read[read_region] = 1'b1;
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int r = 0; r < SLOTS; r++) begin
+      region_read[r] = pick_start & region_ready[r] & ~seen;
+      seen           = seen | region_ready[r];
     end
-    read_enable  = '0;
-    read_address = '0;
+  end
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      read_enable[b]  = read_start && read_region[3:2] == 2'(b);
-      read_address[b] = {read_region[1:0], region_head[read_region]};
+      read_enable[b]  = read_start && choice_region_q[3:2] == 2'(b);
+      read_address[b] = {choice_region_q[1:0], choice_index_q};
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      choice_valid_q <= 1'b0;
       replay_valid_q <= 1'b0;
-    end else if (read_start) begin
-      replay_valid_q <= 1'b1;
-    end else if (replay_taken) begin
-      replay_valid_q <= 1'b0;
+    end else begin
+      if (pick_start) begin
+        choice_valid_q <= 1'b1;
+      end else if (read_start) begin
+        choice_valid_q <= 1'b0;
+      end
+      if (read_start) begin
+        replay_valid_q <= 1'b1;
+      end else if (replay_taken) begin
+        replay_valid_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (pick_start) begin
+      choice_region_q <= pick_region;
+      choice_index_q  <= region_head[pick_region];
+    end
     if (read_start) begin
-      replay_bank_q <= read_region[3:2];
+      replay_bank_q <= choice_region_q[3:2];
     end
   end
 
@@ -159,9 +205,9 @@ module park_store #(
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),
       .read_data     (read_data[b]),
-      .write_enable  (write_enable[b]),
-      .write_address (write_address[b]),
-      .write_data    (write_data[b])
+      .write_enable  (write_enable_q[b]),
+      .write_address (write_address_q[b]),
+      .write_data    (64'(write_data_q[b]))
     );
   end
 

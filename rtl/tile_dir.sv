@@ -107,9 +107,11 @@ module tile_dir #(
   logic [LANES-1:0]              match_valid;
   tag_t [LANES-1:0]              match_tag;
   footprint_t [LANES-1:0]        match_foot;
+  logic [LANES-1:0][BANKS-1:0]   match_mask;
 
   logic [LANES-1:0]              commit_valid;
   logic [LANES-1:0][3:0]         commit_slot;
+  logic [LANES-1:0][SLOTS-1:0]   commit_one_hot;
   logic [LANES-1:0]              commit_allocate;
   logic [LANES-1:0]              commit_fresh;
   logic [LANES-1:0]              commit_done;
@@ -132,9 +134,9 @@ module tile_dir #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       commit_now[l]     = commit_valid[l] & ~commit_done[l];
-      commit_pending[l] = (commit_fresh[l] & ~commit_done[l]) | slot_pending[commit_slot[l]];
+      commit_pending[l] = (commit_fresh[l] & ~commit_done[l]) | ((slot_pending & commit_one_hot[l]) != '0);
       to_lane[l]        = commit_valid[l] & ~commit_pending[l] & point_ready[l];
-      to_park[l]        = commit_valid[l] & commit_pending[l] & ~region_full[commit_slot[l]];
+      to_park[l]        = commit_valid[l] & commit_pending[l] & ((region_full & commit_one_hot[l]) == '0);
       for (int k = 0; k < l; k++) begin
         if (to_park[k] && commit_slot[k][3:2] == commit_slot[l][3:2]) begin
           to_park[l] = 1'b0;
@@ -147,16 +149,16 @@ module tile_dir #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      point_valid[l]           = commit_valid[l] & ~commit_pending[l];
-      point_request[l].bank    = commit_slot[l][3:2];
-      point_request[l].slot    = commit_slot[l][1:0];
-      point_request[l].pixel_x = commit_foot[l].pixel_x;
-      point_request[l].pixel_y = commit_foot[l].pixel_y;
-      point_request[l].frac_x  = commit_foot[l].frac_x;
-      point_request[l].frac_y  = commit_foot[l].frac_y;
+      point_valid[l]                = commit_valid[l] & ~commit_pending[l];
+      point_request[l].bank         = commit_slot[l][3:2];
+      point_request[l].slot         = commit_slot[l][1:0];
+      point_request[l].pixel_x      = commit_foot[l].pixel_x;
+      point_request[l].pixel_y      = commit_foot[l].pixel_y;
+      point_request[l].frac_x       = commit_foot[l].frac_x;
+      point_request[l].frac_y       = commit_foot[l].frac_y;
       point_request[l].cell_context = commit_foot[l].cell_context;
-      park_valid[l]            = to_park[l];
-      park_request[l]          = point_request[l];
+      park_valid[l]                 = to_park[l];
+      park_request[l]               = point_request[l];
     end
   end
 
@@ -175,11 +177,11 @@ module tile_dir #(
     allocating = '0;
     held       = '0;
     for (int j = 0; j < LANES; j++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (commit_valid[j] && commit_slot[j] == 4'(s)) begin
-          held[s]       = 1'b1;
-          allocating[s] = allocating[s] | commit_allocate[j];
-        end
+      if (commit_valid[j]) begin
+        held = held | commit_one_hot[j];
+      end
+      if (commit_valid[j] && commit_allocate[j]) begin
+        allocating = allocating | commit_one_hot[j];
       end
     end
   end
@@ -204,19 +206,14 @@ module tile_dir #(
   logic [LANES-1:0][SLOTS-1:0] eligible;
   logic [LANES-1:0][SLOTS-1:0] candidates;
   logic [LANES-1:0][SLOTS-1:0] victim;
-  logic [LANES-1:0][3:0]       camera_mask;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       free_slot[s] = ~slot_valid[s] | (slot_ready[s] & (slot_refs[s] == '0));
     end
     for (int l = 0; l < LANES; l++) begin
-      camera_mask[l] = '0;
-      if (match_tag[l].camera < 3'(CAMERAS)) begin
-        camera_mask[l] = cfg.bank_mask[match_tag[l].camera];
-      end
       for (int s = 0; s < SLOTS; s++) begin
-        eligible[l][s] = match_valid[l] & free_slot[s] & ~held[s] & ~hit_any[s] & camera_mask[l][s / BANK_SLOTS];
+        eligible[l][s] = match_valid[l] & free_slot[s] & ~held[s] & ~hit_any[s] & match_mask[l][s / BANK_SLOTS];
       end
       if ((eligible[l] & ~slot_valid) != '0) begin
         candidates[l] = eligible[l] & ~slot_valid;
@@ -238,6 +235,7 @@ module tile_dir #(
   logic [LANES-1:0]              allocate;
   logic [LANES-1:0]              fresh;
   logic [LANES-1:0][3:0]         resolved_slot;
+  logic [LANES-1:0][SLOTS-1:0]   resolved_one_hot;
   logic [LANES-1:0][SLOTS-1:0]   allocated;
   logic [LANES-1:0]              follows;
   logic [LANES-1:0][1:0]         leader;
@@ -247,41 +245,46 @@ module tile_dir #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic forwarded;
-      forwarded        = 1'b0;
-      follows[l]       = 1'b0;
-      leader[l]        = '0;
-      resolved[l]      = 1'b0;
-      allocate[l]      = 1'b0;
-      fresh[l]         = 1'b0;
-      resolved_slot[l] = '0;
-      allocated[l]     = '0;
+      forwarded           = 1'b0;
+      follows[l]          = 1'b0;
+      leader[l]           = '0;
+      resolved[l]         = 1'b0;
+      allocate[l]         = 1'b0;
+      fresh[l]            = 1'b0;
+      resolved_slot[l]    = '0;
+      resolved_one_hot[l] = '0;
+      allocated[l]        = '0;
       for (int k = 0; k < l; k++) begin
         if (!follows[l] && match_valid[k] && match_tag[k] == match_tag[l]) begin
-          follows[l]       = 1'b1;
-          leader[l]        = 2'(k);
-          resolved[l]      = resolved[k];
-          fresh[l]         = fresh[k];
-          resolved_slot[l] = resolved_slot[k];
+          follows[l]          = 1'b1;
+          leader[l]           = 2'(k);
+          resolved[l]         = resolved[k];
+          fresh[l]            = fresh[k];
+          resolved_slot[l]    = resolved_slot[k];
+          resolved_one_hot[l] = resolved_one_hot[k];
         end
       end
       if (!follows[l]) begin
         for (int j = 0; j < LANES; j++) begin
           if (!forwarded && forward[l][j]) begin
-            forwarded        = 1'b1;
-            resolved_slot[l] = commit_slot[j];
+            forwarded           = 1'b1;
+            resolved_slot[l]    = commit_slot[j];
+            resolved_one_hot[l] = commit_one_hot[j];
           end
         end
         if (forwarded) begin
           resolved[l] = 1'b1;
         end else if (hit[l] != '0) begin
-          resolved[l]      = 1'b1;
-          resolved_slot[l] = slot_index(hit[l]);
+          resolved[l]         = 1'b1;
+          resolved_slot[l]    = slot_index(hit[l]);
+          resolved_one_hot[l] = hit[l];
         end else if (victim[l] != '0) begin
-          resolved[l]      = 1'b1;
-          allocate[l]      = 1'b1;
-          fresh[l]         = 1'b1;
-          allocated[l]     = victim[l];
-          resolved_slot[l] = slot_index(victim[l]);
+          resolved[l]         = 1'b1;
+          allocate[l]         = 1'b1;
+          fresh[l]            = 1'b1;
+          allocated[l]        = victim[l];
+          resolved_slot[l]    = slot_index(victim[l]);
+          resolved_one_hot[l] = victim[l];
           // A victim that a lower allocating lane also picked is left to it
           for (int k = 0; k < l; k++) begin
             if ((allocated[k] & victim[l]) != '0) begin
@@ -359,18 +362,23 @@ module tile_dir #(
     for (int l = 0; l < LANES; l++) begin
       outside_context_q[l] <= sample[l].cell_context;
       if (take_inside[l]) begin
-        match_tag[l].frame   <= sample[l].frame;
-        match_tag[l].camera  <= sample[l].camera;
-        match_tag[l].tile_y  <= sample[l].tile_y;
-        match_tag[l].tile_x  <= sample[l].tile_x;
-        match_foot[l].pixel_x <= sample[l].pixel_x;
-        match_foot[l].pixel_y <= sample[l].pixel_y;
-        match_foot[l].frac_x  <= sample[l].frac_x;
-        match_foot[l].frac_y  <= sample[l].frac_y;
+        match_tag[l].frame         <= sample[l].frame;
+        match_tag[l].camera        <= sample[l].camera;
+        match_tag[l].tile_y        <= sample[l].tile_y;
+        match_tag[l].tile_x        <= sample[l].tile_x;
+        match_foot[l].pixel_x      <= sample[l].pixel_x;
+        match_foot[l].pixel_y      <= sample[l].pixel_y;
+        match_foot[l].frac_x       <= sample[l].frac_x;
+        match_foot[l].frac_y       <= sample[l].frac_y;
         match_foot[l].cell_context <= sample[l].cell_context;
+        match_mask[l]              <= '0;
+        if (sample[l].camera < 3'(CAMERAS)) begin
+          match_mask[l] <= cfg.bank_mask[sample[l].camera];
+        end
       end
       if (commit_free[l] && advance[l]) begin
         commit_slot[l]     <= resolved_slot[l];
+        commit_one_hot[l]  <= resolved_one_hot[l];
         commit_allocate[l] <= allocate[l];
         commit_fresh[l]    <= fresh[l];
         commit_tag[l]      <= match_tag[l];
@@ -426,7 +434,7 @@ module tile_dir #(
     allocate_tag   = slot_tag;
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (commit_now[l] && commit_allocate[l] && commit_slot[l] == 4'(s)) begin
+        if (commit_now[l] && commit_allocate[l] && commit_one_hot[l][s]) begin
           allocate_write[s] = 1'b1;
           allocate_tag[s]   = commit_tag[l];
         end
@@ -472,7 +480,7 @@ module tile_dir #(
     refs_down = '0;
     for (int s = 0; s < SLOTS; s++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (commit_now[l] && commit_slot[l] == 4'(s)) begin
+        if (commit_now[l] && commit_one_hot[l][s]) begin
           refs_up[s] = refs_up[s] + 2'd1;
         end
         if (issue_valid[l] && issue_slot[l] == 4'(s)) begin
@@ -501,7 +509,9 @@ module tile_dir #(
   logic        request_load;
   logic [3:0]  request_slot;
 
-  assign request_load  = (slot_owed != '0) && (!request_valid_q || tile_req_ready);
+  // The register loads only when empty, so the late port ready reaches the
+  // valid flop alone. Fills take far longer than the lost cycle.
+  assign request_load  = (slot_owed != '0) && !request_valid_q;
   assign request_slot  = slot_index(lowest_slot(slot_owed));
   assign request_taken = request_load ? lowest_slot(slot_owed) : '0;
 

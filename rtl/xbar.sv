@@ -13,8 +13,8 @@ module xbar #(
   input  logic                                   replay_valid,
   input  bev_pkg::request_t                      replay_request,
   output logic                                   replay_taken,
-  input  logic                                   beat_valid,
-  input  logic [3:0]                             beat_slot,
+  input  logic [bev_pkg::BANKS-1:0]              beat_valid,
+  input  logic [1:0]                             beat_slot,
   input  logic [6:0]                             beat_index,
   input  logic [255:0]                           beat_data,
   output logic [LANES-1:0]                       issue_valid,
@@ -44,26 +44,22 @@ module xbar #(
   // Bank arbitration
   // ==========================================================================
 
-  logic [LANES-1:0] lane_valid_q;
-  logic [LANES-1:0] lane_waited_q;
-  request_t [LANES-1:0] lane_request_q;
+  logic [LANES-1:0]            lane_valid_q;
+  logic [LANES-1:0]            lane_waited_q;
+  logic [LANES-1:0][BANKS-1:0] lane_bank_q;
+  request_t [LANES-1:0]        lane_request_q;
 
   // A fill beat takes its bank. Among requests for one bank a request that
   // has waited goes first, then the lower lane, so no lane waits for more
   // than one new request to its bank.
-  logic [BANKS-1:0]            fill_here;
   logic [LANES-1:0]            issue;
   logic [BANKS-1:0][LANES-1:0] grant;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      fill_here[b] = beat_valid && beat_slot[3:2] == 2'(b);
-    end
-    grant = '0;
     for (int l = 0; l < LANES; l++) begin
-      issue[l] = lane_valid_q[l] & ~fill_here[lane_request_q[l].bank];
+      issue[l] = lane_valid_q[l] & ((lane_bank_q[l] & beat_valid) == '0);
       for (int k = 0; k < LANES; k++) begin
-        if (k != l && lane_valid_q[k] && lane_request_q[k].bank == lane_request_q[l].bank) begin
+        if (k != l && lane_valid_q[k] && (lane_bank_q[k] & lane_bank_q[l]) != '0) begin
           if (lane_waited_q[k] && !lane_waited_q[l]) begin
             issue[l] = 1'b0;
           end
@@ -72,8 +68,12 @@ module xbar #(
           end
         end
       end
-      grant[lane_request_q[l].bank][l] = issue[l];
       issue_slot[l] = {lane_request_q[l].bank, lane_request_q[l].slot};
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        grant[b][l] = issue[l] & lane_bank_q[l][b];
+      end
     end
   end
 
@@ -122,8 +122,10 @@ module xbar #(
     for (int l = 0; l < LANES; l++) begin
       if (replay_take[l]) begin
         lane_request_q[l] <= replay_request;
+        lane_bank_q[l]    <= BANKS'(1) << replay_request.bank;
       end else if (point_ready[l]) begin
         lane_request_q[l] <= point_request[l];
+        lane_bank_q[l]    <= BANKS'(1) << point_request[l].bank;
       end
     end
   end
@@ -148,25 +150,32 @@ module xbar #(
       for (int b = 0; b < BANKS; b++) begin
         req_valid_q[b] <= grant[b] != '0;
       end
-      fill_valid_q <= fill_here;
+      fill_valid_q <= beat_valid;
+    end
+  end
+
+  // The grant is one-hot, so the request mux is an AND-OR without a hold
+  request_t [BANKS-1:0]  req_request_next;
+  logic [BANKS-1:0][1:0] req_lane_next;
+
+  always_comb begin
+    req_request_next = '0;
+    req_lane_next    = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[b][l]) begin
+          req_request_next[b] = req_request_next[b] | lane_request_q[l];
+          req_lane_next[b]    = req_lane_next[b] | 2'(l);
+        end
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (grant[b] != '0) begin
-        req_request_q[b] <= '0;
-        req_lane_q[b]    <= '0;
-        for (int l = 0; l < LANES; l++) begin
-          if (grant[b][l]) begin
-            req_request_q[b] <= lane_request_q[l];
-            req_lane_q[b]    <= 2'(l);
-          end
-        end
-      end
-    end
-    if (beat_valid) begin
-      fill_slot_q <= beat_slot[1:0];
+    req_request_q <= req_request_next;
+    req_lane_q    <= req_lane_next;
+    if (beat_valid != '0) begin
+      fill_slot_q <= beat_slot;
       fill_beat_q <= beat_index;
       fill_data_q <= beat_data;
     end
