@@ -12,9 +12,9 @@ Synthesis results
 Each level is synthesized at the slow corner (SS, 0.63 V, 100 C) for the
 clocks of its layout-mode constraints, with LVT flops and SLVT allowed in
 logic. The bank is hardened apart, and the top instantiates its four copies
-as a macro with the timing view of the placed bank. The tool settings and
-the closing lines of each run stand in ``tools/README.rst`` and
-``tools/logs/synth_01.txt``.
+as a macro with the timing view of the placed bank. The tool settings are
+given in the tool interface, section 3, and the closing lines of each run
+are kept in ``tools/logs``.
 
 The following table gives the counts of each run. Cells are standard cells,
 and macros are counted apart. The estimated slack counts wires, the clock
@@ -42,8 +42,8 @@ scan stitch that follows global placement. The bank holds 3 clock gates and
 The plan expects about 24,000 cells per bank. The bank has 11,507, because
 its blend is done along x and then y with 6-bit multipliers, which gives
 the same integer as the four-weight sum. Placement with repair turned the
-estimated +3 ps into +49.7 ps (``bank_place_01.rst``), so the narrow
-estimate asks for no change in synthesis.
+estimated +3 ps into +49.7 ps (Bank placement 01, the first layout), so
+the narrow estimate asks for no change in synthesis.
 
 3. Top
 ======
