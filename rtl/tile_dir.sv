@@ -201,29 +201,31 @@ module tile_dir #(
 
   // Victims: unreferenced, not hit in this cycle and not held by the commit
   // stage, whose counts are not written yet. Even lanes take the lowest
-  // eligible slot and odd lanes the highest, an invalid slot first.
-  logic [SLOTS-1:0]            free_slot;
-  logic [LANES-1:0][SLOTS-1:0] eligible;
-  logic [LANES-1:0][SLOTS-1:0] candidates;
+  // eligible slot and odd lanes the highest, an invalid slot first. No hit
+  // can name an invalid slot, so only the choice among resident slots waits
+  // for the tag compare.
+  logic [LANES-1:0][SLOTS-1:0] empty_candidates;
+  logic [LANES-1:0][SLOTS-1:0] resident_candidates;
   logic [LANES-1:0][SLOTS-1:0] victim;
+  logic [SLOTS-1:0]            free_slot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       free_slot[s] = ~slot_valid[s] | (slot_ready[s] & (slot_refs[s] == '0));
     end
+  end
+
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        eligible[l][s] = match_valid[l] & free_slot[s] & ~held[s] & ~hit_any[s] & match_mask[l][s / BANK_SLOTS];
+        empty_candidates[l][s]    = match_valid[l] & ~slot_valid[s] & ~held[s] & match_mask[l][s / BANK_SLOTS];
+        resident_candidates[l][s] = match_valid[l] & slot_ready[s] & slot_valid[s] & (slot_refs[s] == '0)
+                                    & ~held[s] & ~hit_any[s] & match_mask[l][s / BANK_SLOTS];
       end
-      if ((eligible[l] & ~slot_valid) != '0) begin
-        candidates[l] = eligible[l] & ~slot_valid;
+      if (empty_candidates[l] != '0) begin
+        victim[l] = (l % 2 == 0) ? lowest_slot(empty_candidates[l]) : highest_slot(empty_candidates[l]);
       end else begin
-        candidates[l] = eligible[l];
-      end
-      if (l % 2 == 0) begin
-        victim[l] = lowest_slot(candidates[l]);
-      end else begin
-        victim[l] = highest_slot(candidates[l]);
+        victim[l] = (l % 2 == 0) ? lowest_slot(resident_candidates[l]) : highest_slot(resident_candidates[l]);
       end
     end
   end
