@@ -218,8 +218,8 @@ module bev_gather #(
   logic                   replay_valid;
   request_t               replay_request;
   logic                   replay_taken;
-  logic                   beat_valid;
-  logic [3:0]             beat_slot;
+  logic [BANKS-1:0]       beat_valid;
+  logic [1:0]             beat_slot;
   logic [6:0]             beat_index;
   logic [255:0]           beat_data;
 
