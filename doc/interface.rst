@@ -62,6 +62,10 @@ run, and no reset needs the other domain to be in reset.
 With ``test_mode`` at 1 the synchronizers are bypassed, and the pins act
 directly as synchronous resets.
 
+Both resets must be asserted at power-up. Until the ring reset has acted,
+the commit request that the core sees is unknown, and a copy of unknown
+shadow values could follow.
+
 2.2 Core reset alone
 --------------------
 
@@ -331,8 +335,9 @@ acts on a packet whose node field is its own (1 for this unit).
 The operations are write (1), read (2) and commit (3). Operation 0 is
 forwarded and ignored. A write sets the shadow register and is forwarded
 unchanged. A read is forwarded with bytes 2 and 3 replaced by the shadow
-register's value. A commit is forwarded only after the core has taken the
-configuration, so its return tells the host that the commit is complete.
+register's value. A commit takes effect once its fourth byte has been received, and
+is forwarded only after the core has taken the configuration, so its
+return tells the host that the commit is complete.
 Bytes after a commit wait behind it, so no shadow register changes while a
 commit is in progress. Writes to an unused address are ignored, and reads of
 one return 0.
@@ -426,7 +431,8 @@ only its timing.
                                                 replayed; it is never lost
    A park region full                           the lane waits until its slot lands
    No victim in the camera's banks              the lane waits until a slot becomes free
-   A cell of the other frame parity             the cell waits until every accepted point has
+   A cell of the other frame parity             the cell waits at the port (``cell_in_ready``
+                                                stays 0) until every accepted point has
                                                 passed the lookup and every slot of its parity is
                                                 unreferenced and not pending; those slots are then
                                                 invalidated, so no tile is reused across frames
