@@ -15,9 +15,13 @@ FORCE:
 # Sources
 # ----------------------------------------------------------------------------
 
-BANK_RTL := rtl/bev_pkg.sv rtl/clock_gate.sv rtl/bank_ram.sv rtl/bev_bank.sv
-TOP_RTL  := rtl/bev_pkg.sv \
-            $(sort $(filter-out rtl/bev_pkg.sv rtl/bev_bank.sv rtl/bank_ram.sv,$(wildcard rtl/*.sv)))
+# The design descriptions name the RTL of each level. The top's own RTL
+# leaves out the bank, which it takes as a macro.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+BANK_RTL  := $(call design_files,designs/bev_bank.json)
+BANK_ONLY := rtl/bev_bank.sv rtl/bank_ram.sv
+TOP_RTL   := $(filter-out $(BANK_ONLY),$(call design_files,designs/bev_gather.json))
 
 BANK_RAM_LIB    = $(LIB_DIR)/fakeram_256x128.lib
 BANK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
