@@ -117,9 +117,13 @@ proc floorplan_figure {name} {
   return [$property getValue]
 }
 
-# A constraint that matches nothing or does nothing stops every stage.
+# Placement repairs and reports setup in the functional mode, in which the
+# constraints hold scan_en and test_mode at 0: the scan enable's tree is
+# timed in shift mode at 10 ns, and its hold repair comes with the clock
+# tree. A constraint that matches nothing or does nothing stops every stage.
 proc read_timing {} {
   global platform
+  set ::SIGNOFF_MODE func
   tee -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
   set faults [regexp -all -line {not found|does nothing} $sdc_log]
   if {$faults > 0} {

@@ -88,7 +88,9 @@ $(eval $(call level_rules,bev_bank,$(BANK_FLOW)))
 $(eval $(call level_rules,bev_gather,$(TOP_FLOW)))
 
 # The top reads the bank's placed abstract and timing view.
-$(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib: $(BANK_FLOW)/placed.def
+$(BANK_FLOW)/bev_bank.lib: $(BANK_FLOW)/placed.def flow/views.tcl
+	$(call run_stage,bev_bank,$(BANK_FLOW),11_views,flow/views.tcl)
+$(BANK_FLOW)/bev_bank.lef: $(BANK_FLOW)/bev_bank.lib
 $(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
 
 # ----------------------------------------------------------------------------
@@ -99,7 +101,7 @@ $(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
         floorplan-check-top floorplan-check-fault layout-pictures
 
 bank-global-place: $(BANK_FLOW)/7_global_place.odb
-bank-place: $(BANK_FLOW)/placed.def
+bank-place: $(BANK_FLOW)/placed.def $(BANK_FLOW)/bev_bank.lib
 top-place: $(TOP_FLOW)/placed.def
 place: bank-place top-place
 

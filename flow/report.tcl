@@ -75,11 +75,7 @@ foreach {label value} [list \
 close $summary
 
 # ----------------------------------------------------------------------------
-# Views
+# Placed DEF
 # ----------------------------------------------------------------------------
 
 write_def $build_dir/placed.def
-if {$level eq "bev_bank"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/bev_bank.lef
-  write_timing_model -library_name bev_bank -cell_name bev_bank $build_dir/bev_bank.lib
-}

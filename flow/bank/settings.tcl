@@ -63,7 +63,12 @@ set asynchronous_inputs {}
 # Cells
 # ----------------------------------------------------------------------------
 
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *_SL}
+# Repair takes no cell that synthesis bars: small drives, flops with no
+# scan twin or on the falling edge, latches, SLVT flops and RVT, which
+# synthesis leaves out for speed. SLVT logic stays open to it, within the
+# specification's 35% share.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* DFF*_SL SDF*_SL
+                         *_ASAP7_75t_R}
 set tap_master          TAPCELL_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
