@@ -120,6 +120,41 @@ proc fanout_flops {net} {
   return $flops
 }
 
+# Whether a net reaches any pin through buffers and inverters that is not a
+# flop's D.
+proc fanout_logic {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      if {[llength [$current getBTerms]] > 0} {
+        return 1
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[[$iterm getMTerm] getName] ne "D"} {
+            return 1
+          }
+        } elseif {[llength [input_pins $inst]] == 1} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          return 1
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
@@ -143,9 +178,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A first stage takes its D from another clock's flop or from an
-# asynchronous input. It is kept just ahead of the flop that its output
-# feeds, so that no chain ends on it and its output feeds the second stage
-# alone.
+# asynchronous input, and its output feeds one flop alone. It is kept just
+# ahead of that flop, so that no chain ends on it and its output feeds the
+# second stage alone. A crossing register whose output feeds logic holds
+# data under a synchronized enable and is chained like any other.
 proc is_first_stage {inst clock} {
   global domain_of asynchronous_inputs
   set source [data_source [[$inst findITerm D] getNet]]
@@ -166,8 +202,8 @@ foreach clock [array names domain_flops] {
       continue
     }
     set second [fanout_flops [[$inst findITerm QN] getNet]]
-    if {[llength $second] != 1} {
-      error "synchronizer [$inst getName] feeds [llength $second] flops"
+    if {[llength $second] != 1 || [fanout_logic [[$inst findITerm QN] getNet]]} {
+      continue
     }
     dict set follower [$inst getName] $second
   }
@@ -182,12 +218,17 @@ puts "Synchronizer first stages: [dict size $follower]"
 # Chains per clock
 # ----------------------------------------------------------------------------
 
+# A clock with more flops than its ports' chains can hold at the limit is
+# still stitched, evenly, so that the layout goes on; the floorplan check
+# fails its chain length.
 foreach {clock ports} $scan_chains {
   if {![info exists domain_flops($clock)]} {
     error "no scan flops on $clock"
   }
-  if {[llength $ports] * $chain_limit < [llength $domain_flops($clock)]} {
-    error "[llength $domain_flops($clock)] $clock flops do not fit [llength $ports] chains"
+  set flops [llength $domain_flops($clock)]
+  if {[llength $ports] * $chain_limit < $flops} {
+    puts [format "Warning: %d %s flops on %d chains take %d a chain, over the limit of %d" \
+      $flops $clock [llength $ports] [expr {int(ceil($flops / double([llength $ports])))}] $chain_limit]
   }
 }
 
@@ -202,16 +243,20 @@ proc by_x {a b} { return [expr {[flop_x $a] - [flop_x $b]}] }
 proc by_y {a b} { return [expr {[flop_y $a] - [flop_y $b]}] }
 
 # Each clock's flops are cut into vertical slabs of equal count, one per
-# chain. A chain snakes through its slab in bands of a few rows, from south
-# to north, so that it starts and ends near the south-edge scan ports.
-proc order_slab {flops band} {
+# chain. A chain runs north through the west half of its slab and back
+# south through the east half, snaking in bands of a few rows, so that it
+# starts and ends near the south-edge scan ports.
+proc serpentine {flops band northward} {
   set order {}
   set remaining [lsort -command by_y $flops]
+  if {!$northward} {
+    set remaining [lreverse $remaining]
+  }
   set forward 1
   while {[llength $remaining] > 0} {
-    set limit [expr {[flop_y [lindex $remaining 0]] + $band}]
+    set edge [flop_y [lindex $remaining 0]]
     set row {}
-    while {[llength $remaining] > 0 && [flop_y [lindex $remaining 0]] < $limit} {
+    while {[llength $remaining] > 0 && abs([flop_y [lindex $remaining 0]] - $edge) < $band} {
       lappend row [lindex $remaining 0]
       set remaining [lrange $remaining 1 end]
     }
@@ -223,6 +268,13 @@ proc order_slab {flops band} {
     set forward [expr {!$forward}]
   }
   return $order
+}
+
+proc order_slab {flops band} {
+  set flops [lsort -command by_x $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] $band 1] \
+                 [serpentine [lrange $flops $half end] $band 0]]
 }
 
 set band [dbu 5.4]
