@@ -94,16 +94,42 @@ lassign $bank_halo halo_x halo_y
 # pins also on the M5 tracks that this level offsets to 0.016 um.
 set phase        0.004
 set stack_west   [expr {$core_margin + fmod($phase - fmod($core_margin, 0.192) + 0.192, 0.192)}]
-set arm_core_east [expr {$stack_west + 2 * $stack_step + $bank_width + $halo_x}]
-set half_width   [expr {ceil(($arm_core_east + $core_margin) / $site_width - 1e-9) * $site_width}]
+set stack_east   [expr {$stack_west + 2 * $stack_step + $bank_width + $halo_x}]
+set half_width   [expr {ceil(($stack_east + $core_margin) / $site_width - 1e-9) * $site_width}]
 set die_width    [expr {2 * $half_width}]
 
-set stack_south  [expr {$core_margin + $strip}]
-set stack_north  [expr {$stack_south + 3 * $bank_height + 2 * $channel + $halo_y}]
-set die_height   [expr {ceil(($stack_north + $core_margin) / $row_pair - 1e-9) * $row_pair}]
-set half_height  [expr {$die_height / 2}]
+proc die_height_for {strip} {
+  global core_margin bank_height channel halo_y row_pair
+  set stack_north [expr {$core_margin + $strip + 3 * $bank_height + 2 * $channel + $halo_y}]
+  return [expr {ceil(($stack_north + $core_margin) / $row_pair - 1e-9) * $row_pair}]
+}
 
+# Rows of the top's own cells: the south strip under the stack across the
+# whole width, and the east part up to u_bank3's halo, less the park RAMs.
+set park_master [[ord::get_db] findMaster [lindex $ram_masters 0]]
+set park_box_width  [expr {2 * [um [$park_master getWidth]] + $column_min + 3 * [lindex $ram_halo 0]}]
+set park_box_height [expr {2 * [um [$park_master getHeight]] + 3 * [lindex $ram_halo 1]}]
+proc row_area_for {strip} {
+  global core_margin die_width stack_east bank_height halo_y park_box_width park_box_height
+  set half_height [expr {[die_height_for $strip] / 2}]
+  set south [expr {($die_width - 2 * $core_margin) * ($strip - $halo_y)}]
+  set east_top [expr {$half_height - $core_margin - $bank_height - $halo_y}]
+  set east [expr {($die_width - $core_margin - $stack_east) * max(0, $east_top - $core_margin - $strip)}]
+  return [expr {$south + $east - $park_box_width * $park_box_height}]
+}
+
+# The strip grows until the top's cells and taps fill at most row_density
+# of those rows, which leaves room for repair, buffers and the tree.
+set tap_share 0.005
+while {$cell_area * (1 + $tap_share) > $row_density * [row_area_for $strip]} {
+  set strip [expr {$strip + $row_pair}]
+}
+set strip_for_cells $strip
+
+set die_height  [die_height_for $strip]
+set half_height [expr {$die_height / 2}]
 set south_east_strip [expr {$half_height - $core_margin - $bank_height}]
+set row_area [row_area_for $strip]
 
 set core_polygon [list \
   $core_margin $core_margin \
@@ -117,8 +143,8 @@ set die_polygon [list \
   $half_width $die_height 0 $die_height]
 
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)
-                     - ($half_width) * ($half_height)}]
-set tap_area  [expr {($core_area / $tap_distance / $row_height) * 0.108 * $row_height}]
+                     - $half_width * $half_height}]
+set tap_area  [expr {$tap_share * $cell_area}]
 set planned   [expr {100.0 * (4 * $bank_content + $cell_area + $tap_area + $ram_area) / $core_area}]
 
 puts "Outline derivation"
@@ -128,10 +154,13 @@ puts [format "  %-30s %10d" "nets across the west strip" $crossing]
 puts [format "  %-30s %10.2f um" "strip for those nets" $strip_for_routes]
 puts [format "  %-30s %10d" "west-edge pins" $west_pins]
 puts [format "  %-30s %10.2f um" "strip for those pins" $strip_for_pins]
+puts [format "  %-30s %10.1f um2" "top cells" $cell_area]
+puts [format "  %-30s %10.2f um" "strip for those cells" $strip_for_cells]
+puts [format "  %-30s %10.1f um2" "rows of the top" $row_area]
+puts [format "  %-30s %10.1f %%" "cells and taps in those rows" [expr {100 * $cell_area * (1 + $tap_share) / $row_area}]]
 puts [format "  %-30s %10.2f um" "west strip" $strip]
 puts [format "  %-30s %10.2f um" "south-east strip" $south_east_strip]
 puts [format "  %-30s %10.2f um" "channels" $channel]
-puts [format "  %-30s %10.1f um2" "top cells" $cell_area]
 puts [format "  %-30s %10.1f um2" "park RAMs" $ram_area]
 puts [format "  %-30s %10.2f x %.2f um" "bounding box" $die_width $die_height]
 puts [format "  %-30s %10.1f um2" "L-shaped core" $core_area]

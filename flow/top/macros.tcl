@@ -70,6 +70,70 @@ foreach inst $parks x [list $west_column $west_column $east_column $east_column]
 }
 
 # ----------------------------------------------------------------------------
+# Register bands
+# ----------------------------------------------------------------------------
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+# Registers on the nets of a bank's functional pins: the drivers of its
+# inputs and the loads of its outputs.
+proc bank_registers {bank} {
+  set registers {}
+  foreach iterm [$bank getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
+        [regexp {^(core_clk|core_rst_n|scan_|test_mode)} $pin]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $bank && [is_register $inst]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+set band_of [dict create]
+set shared {}
+foreach {banks anchor} $register_bands {
+  foreach name $banks {
+    foreach inst [bank_registers [$block findInst $name]] {
+      set key [$inst getName]
+      if {[dict exists $band_of $key] && [dict get $band_of $key] ne $anchor} {
+        lappend shared $key
+      }
+      dict set band_of $key $anchor
+    }
+  }
+}
+
+foreach {banks anchor} $register_bands {
+  set box [[$block findInst $anchor] getBBox]
+  set top [expr {[$box yMin] - [dbu [lindex $bank_halo 1]]}]
+  set region [odb::dbRegion_create $block band_$anchor]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {$top - [dbu $register_band]}] [$box xMax] $top
+  set group [odb::dbGroup_create $region band_$anchor]
+  set members 0
+  dict for {key band} $band_of {
+    if {$band eq $anchor && $key ni $shared} {
+      $group addInst [$block findInst $key]
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no register serves the banks $banks"
+  }
+  puts "Band below $anchor: $members registers"
+}
+puts "Registers shared across bands: [llength [lsort -unique $shared]]"
+
+# ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 
@@ -95,6 +159,29 @@ foreach row [$block getRows] {
   }
 }
 puts "Rows removed from the channels: $removed"
+
+# The strips beside the stack, between the die edge, the notch and u_bank3,
+# hold no cells and would draw the upper banks' wires off their M7 tracks,
+# as would the channels' empty M1 to M4. They are closed to routing, and
+# the channels below M5, so that every wire to an upper bank rises over the
+# banks below it and a channel carries only the drops onto pins.
+proc close_layers {layers x0 y0 x1 y1} {
+  foreach layer $layers {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+}
+set lower [[$block findInst u_bank2] getBBox]
+set upper [[$block findInst u_bank0] getBBox]
+set east_bank [[$block findInst u_bank3] getBBox]
+set all_layers {M1 M2 M3 M4 M5 M6 M7}
+close_layers $all_layers 0 [um [$lower yMin]] [um [$lower xMin]] $die_height
+close_layers $all_layers [um [$lower xMax]] [um [$east_bank yMin]] [um [$east_bank xMin]] $half_height
+close_layers $all_layers [um [$upper xMax]] $half_height [expr {$die_width / 2}] $die_height
+foreach lower_box [lrange $stack_boxes 0 1] upper_box [lrange $stack_boxes 1 2] {
+  close_layers {M1 M2 M3 M4} [um [$lower_box xMin]] [um [$lower_box yMax]] \
+    [um [$upper_box xMax]] [um [$upper_box yMin]]
+}
 check_macros
 
 save_stage 3_macros

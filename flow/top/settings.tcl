@@ -12,6 +12,9 @@ set tap_distance        25.0
 set row_pair            0.54
 set place_density       0.60
 
+# The top's own cells fill at most this share of their rows at synthesis.
+set row_density         0.60
+
 # Horizontal tracks that the west strip offers per micron of its height:
 # M2, M4 and M6 together give 62, of which about half are free of cell
 # pins, supply straps and vias.
@@ -23,9 +26,17 @@ set strip_tracks        30.0
 
 set bank_names          {u_bank0 u_bank1 u_bank2 u_bank3}
 set bank_halo           {1.08 2.16}
-set channel             2.16
+set channel             5.4
 set channel_max         12.0
 set stack_step          0.064
+
+# The registers wired straight to one bank's functional pins stay in a
+# band of rows just below the pins that they serve: those of the stacked
+# banks below u_bank2, those of u_bank3 below u_bank3. A register shared by
+# banks of both bands (the fill bus) is left to the placer. The placer
+# keeps a band for its members, so it is only as tall as they need.
+set register_band       8.64
+set register_bands      {{u_bank0 u_bank1 u_bank2} u_bank2 {u_bank3} u_bank3}
 
 # ----------------------------------------------------------------------------
 # Park RAMs
@@ -73,7 +84,12 @@ set asynchronous_inputs {core_rst_n ring_rst_n}
 # Cells
 # ----------------------------------------------------------------------------
 
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* *_SL}
+# Repair takes no cell that synthesis bars: small drives, flops with no
+# scan twin or on the falling edge, latches, SLVT flops and RVT, which
+# synthesis leaves out for speed. SLVT logic stays open to it, within the
+# specification's 35% share.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* DFF*_SL SDF*_SL
+                         *_ASAP7_75t_R}
 set tap_master          TAPCELL_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
@@ -81,5 +97,5 @@ set tap_master          TAPCELL_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set listed_misses [dict create \
-  utilization "The L leaves the quadrant beside the notch half a bank of top area\
- whatever the stack, so the top falls short of 53%."]
+  "chain length" "The top has 12 chains (scan bits 16 to 27) for its 14,282 scan\
+ flops, so its ten core_clk chains hold about 1,300 each; 1,000 a chain needs 13."]
