@@ -31,7 +31,7 @@ proc result {item figure pass {detail ""}} {
   if {$pass && $reason eq ""} {
     set verdict PASS
   } elseif {$pass} {
-    set verdict "PASS, but listed as a miss"
+    set verdict STALE
     incr failures
   } elseif {$reason ne ""} {
     set verdict "MISS (listed)"
@@ -519,29 +519,77 @@ proc next_in_chain {net} {
 }
 
 # A synchronizer's first stage takes its D from a flop of another clock or
-# from an asynchronous input.
+# from an asynchronous input, and its output feeds one flop's D and no
+# logic; its own scan path aside.
 proc is_first_stage {flop} {
   global asynchronous_inputs
   set net [[$flop findITerm D] getNet]
+  set crossing 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
-      return 0
+      break
     }
     if {[string match *dbBTerm* $driver]} {
-      return [expr {[$driver getName] in $asynchronous_inputs}]
+      set crossing [expr {[$driver getName] in $asynchronous_inputs}]
+      break
     }
     set inst [$driver getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
-      return [expr {[clock_of $inst] ne [clock_of $flop]}]
+      set crossing [expr {[clock_of $inst] ne [clock_of $flop]}]
+      break
     }
     set pin [single_input $inst]
     if {$pin eq "NULL"} {
-      return 0
+      break
     }
     set net [$pin getNet]
   }
-  return 0
+  if {!$crossing} {
+    return 0
+  }
+  return [expr {[functional_loads [[$flop findITerm QN] getNet]] eq "flop"}]
+}
+
+# What a net feeds through buffers and inverters, scan inputs and scan
+# outputs aside: "flop" for the D of one flop alone, else "logic".
+proc functional_loads {net} {
+  set flops 0
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+          return logic
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {$pin eq "D"} {
+            incr flops
+          } elseif {$pin ne "SI"} {
+            return logic
+          }
+        } elseif {[single_input $inst] ne "NULL"} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          return logic
+        }
+      }
+    }
+    set nets $next
+  }
+  return [expr {$flops == 1 ? "flop" : "logic"}]
 }
 
 set scan_flops 0
