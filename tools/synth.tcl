@@ -67,6 +67,12 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$box_options $::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# Instances kept in the form of their RTL, such as the reset synchronizers,
+# whose bypass must stay a mux ahead of the logic it feeds.
+foreach instance $::env(SYNTH_KEEP_INSTANCES) {
+  set_dont_touch [get_cells $instance]
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -39,11 +39,12 @@ SYNTH_SETTINGS = effort $(SYNTH_EFFORT) vt $(SYNTH_VT_TAGS) bars $(SYNTH_DONT_US
                  threads $(SYNTH_THREADS) tool $(shell gatesyn --version 2>/dev/null)
 
 # $(1) top, $(2) output folder, $(3) SDC, $(4) RTL, $(5) macro Liberty,
-# $(6) macro LEF, $(7) black boxes
+# $(6) macro LEF, $(7) black boxes, $(8) instances kept as written
 define synthesize
 	@mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
 	SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" \
+	SYNTH_KEEP_INSTANCES="$(8)" \
 	SYNTH_VT_TAGS="$(SYNTH_VT_TAGS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
