@@ -101,10 +101,14 @@ endif
 TOP_SYNTH_INPUTS := $(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_BANK_VIEW) tools/synth.tcl tools/tools.mk
 
 $(TOP_SYNTH)/inputs.sha: FORCE
-	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS) boxes $(TOP_BOXES))
+	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS) boxes $(TOP_BOXES) kept $(TOP_KEEP))
+
+# The reset pins may reach nothing but their synchronizers, so the
+# synchronizers' test bypass stays a mux of its own.
+TOP_KEEP := u_core_reset u_ring_reset
 
 $(TOP_SYNTH)/bev_gather.v: $(TOP_SYNTH)/inputs.sha
-	$(call synthesize,bev_gather,$(TOP_SYNTH),$(TOP_SDC),$(TOP_SYNTH_RTL),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BOXES))
+	$(call synthesize,bev_gather,$(TOP_SYNTH),$(TOP_SDC),$(TOP_SYNTH_RTL),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BOXES),$(TOP_KEEP))
 
 $(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/bev_gather.v scripts/cell_mix.tcl
 	tclsh scripts/cell_mix.tcl $< > $@.new || (cat $@.new; false)
