@@ -159,8 +159,9 @@ var
   noc_queue   : array [epoch_t] of array [slot_t] of noc_entry_t;
   noc_fill    : noc_fill_t;
   flush_done  : boolean;
-  -- Only without replay until empty: a region replays once after landing
-  replaying   : array [slot_t] of boolean;
+  -- Only without replay until empty: the entries that a region held when
+  -- its slot landed, which are all that it replays
+  replay_left : array [slot_t] of count_t;
   frame       : frame_t;
   switching   : boolean;
   points_left : points_t;
@@ -282,7 +283,7 @@ begin
   beat_count := 0;
   flush_done := false;
   for s : slot_t do
-    replaying[s] := false;
+    replay_left[s] := 0;
   endfor;
 end;
 
@@ -367,8 +368,11 @@ var
   match_fill   : boolean;
   sample       : label_t;
   victim       : slot_t;
+  landed       : boolean;
+  landing      : slot_t;
   s            : slot_t;
 begin
+  landed := false;
   offer[0] := offer0;
   offer[1] := offer1;
 
@@ -625,9 +629,8 @@ begin
       endfor;
       assert directory[s].state = PENDING "landing of a slot that is not pending";
       next_dir[s].state := RESIDENT;
-      if !REPLAY_UNTIL_EMPTY then
-        replaying[s] := true;
-      endif;
+      landed := true;
+      landing := s;
     endif;
   endif;
 
@@ -700,8 +703,8 @@ begin
     endif;
   endfor;
 
-  -- Replay: choose the lowest resident region with entries, read it the
-  -- next cycle into the replay register
+  -- Replay: choose the lowest resident region with entries into an empty
+  -- choice register, read it the next cycle into the replay register
   next_replay := replay;
   next_choice := choice;
   if replay_taken then
@@ -712,15 +715,15 @@ begin
     next_replay := choice;
     clear_request(next_choice);
   endif;
-  if !next_choice.valid then
+  if !choice.valid then
     ready_slot := false;
     for t : slot_t do
-      if !REPLAY_UNTIL_EMPTY & replaying[t] & region[t].count = 0 then
-        replaying[t] := false;
-      endif;
       if !ready_slot & directory[t].state = RESIDENT & region[t].count > 0
-       & (REPLAY_UNTIL_EMPTY | replaying[t]) then
+       & (REPLAY_UNTIL_EMPTY | replay_left[t] > 0) then
         ready_slot := true;
+        if !REPLAY_UNTIL_EMPTY then
+          replay_left[t] := replay_left[t] - 1;
+        endif;
         next_choice.valid := true;
         next_choice.slot := t;
         next_choice.sample := region[t].entry[0];
@@ -743,6 +746,10 @@ begin
       next_region[s].count := next_region[s].count + 1;
     endif;
   endfor;
+
+  if landed & !REPLAY_UNTIL_EMPTY then
+    replay_left[landing] := next_region[landing].count;
+  endif;
 
   -- Lane request registers: replay first, then the commit stage's point
   for l : lane_t do

@@ -19,20 +19,24 @@ module park_store #(
   import bev_pkg::*;
 
   localparam int INDEX_W = $clog2(PARK_DEPTH);
-  localparam int COUNT_W = INDEX_W + 1;
   localparam int ENTRY_W = $bits(request_t);
 
   // ==========================================================================
   // Region pointers
   // ==========================================================================
 
-  logic [SLOTS-1:0][INDEX_W-1:0] region_head;
-  logic [SLOTS-1:0][INDEX_W-1:0] region_tail;
-  logic [SLOTS-1:0][COUNT_W-1:0] region_count;
+  // Each pointer carries one bit above the index, so that a region with
+  // equal indexes is empty when the top bits agree and full when they differ.
+  // No count is kept, and the late park and replay decisions only enable the
+  // pointer increments.
+  logic [SLOTS-1:0][INDEX_W:0] region_head;
+  logic [SLOTS-1:0][INDEX_W:0] region_tail;
+  logic [SLOTS-1:0]            region_empty;
 
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
-      region_full[r] = region_count[r] == COUNT_W'(PARK_DEPTH);
+      region_empty[r] = region_head[r] == region_tail[r];
+      region_full[r]  = region_head[r] == {~region_tail[r][INDEX_W], region_tail[r][INDEX_W-1:0]};
     end
   end
 
@@ -61,7 +65,7 @@ module park_store #(
       for (int b = 0; b < BANKS; b++) begin
         if (park_valid[l] && park_request[l].bank == 2'(b)) begin
           write_enable[b]  = 1'b1;
-          write_address[b] = {park_request[l].slot, region_tail[{park_request[l].bank, park_request[l].slot}]};
+          write_address[b] = {park_request[l].slot, region_tail[{park_request[l].bank, park_request[l].slot}][INDEX_W-1:0]};
           write_data[b]    = park_request[l];
         end
       end
@@ -93,12 +97,16 @@ module park_store #(
   // ==========================================================================
 
   // A resident slot replays while its region holds entries, so a sample
-  // parked after the landing is still replayed. A region is chosen one cycle
-  // and read the next, from registers. The RAM's read data holds until the
+  // parked after the landing is still replayed. A region is chosen into an
+  // empty choice register and read the next cycle from it, so the choice
+  // never waits on the crossbar. That gives one replay every two cycles,
+  // against one tile landing in 128. The RAM's read data holds until the
   // next read, so a replay waits there for a lane register.
   logic [SLOTS-1:0]       region_ready;
   logic [SLOTS-1:0]       region_read;
+  logic [SLOTS-1:0]       pick_one_hot;
   logic [3:0]             pick_region;
+  logic [INDEX_W-1:0]     pick_index;
   logic                   pick_start;
   logic                   choice_valid_q;
   logic [3:0]             choice_region_q;
@@ -110,31 +118,24 @@ module park_store #(
   logic [1:0]             replay_bank_q;
 
   assign read_start = choice_valid_q & (~replay_valid_q | replay_taken);
-  assign pick_start = (region_ready != '0) & (~choice_valid_q | read_start);
+  assign pick_start = (region_ready != '0) & ~choice_valid_q;
 
   always_comb begin
-    region_ready = slot_resident;
+    region_ready = slot_resident & ~region_empty;
     for (int r = 0; r < SLOTS; r++) begin
-      if (region_count[r] == '0) begin
-        region_ready[r] = 1'b0;
-      end
+      pick_one_hot[r] = region_ready[r] & ~|(region_ready & ((SLOTS'(1) << r) - SLOTS'(1)));
     end
     pick_region = '0;
-    for (int r = SLOTS - 1; r >= 0; r--) begin
-      if (region_ready[r]) begin
-        pick_region = 4'(r);
+    pick_index  = '0;
+    for (int r = 0; r < SLOTS; r++) begin
+      if (pick_one_hot[r]) begin
+        pick_region = pick_region | 4'(r);
+        pick_index  = pick_index | region_head[r][INDEX_W-1:0];
       end
     end
   end
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int r = 0; r < SLOTS; r++) begin
-      region_read[r] = pick_start & region_ready[r] & ~seen;
-      seen           = seen | region_ready[r];
-    end
-  end
+  assign region_read = pick_start ? pick_one_hot : '0;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -164,7 +165,7 @@ module park_store #(
   always_ff @(posedge core_clk) begin
     if (pick_start) begin
       choice_region_q <= pick_region;
-      choice_index_q  <= region_head[pick_region];
+      choice_index_q  <= pick_index;
     end
     if (read_start) begin
       replay_bank_q <= choice_region_q[3:2];
@@ -173,21 +174,15 @@ module park_store #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      region_head  <= '0;
-      region_tail  <= '0;
-      region_count <= '0;
+      region_head <= '0;
+      region_tail <= '0;
     end else begin
       for (int r = 0; r < SLOTS; r++) begin
         if (region_read[r]) begin
-          region_head[r] <= region_head[r] + INDEX_W'(1);
+          region_head[r] <= region_head[r] + (INDEX_W + 1)'(1);
         end
         if (region_write[r]) begin
-          region_tail[r] <= region_tail[r] + INDEX_W'(1);
-        end
-        if (region_write[r] && !region_read[r]) begin
-          region_count[r] <= region_count[r] + COUNT_W'(1);
-        end else if (region_read[r] && !region_write[r]) begin
-          region_count[r] <= region_count[r] - COUNT_W'(1);
+          region_tail[r] <= region_tail[r] + (INDEX_W + 1)'(1);
         end
       end
     end

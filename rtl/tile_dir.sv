@@ -56,25 +56,17 @@ module tile_dir #(
     logic [2:0]  cell_context;
   } footprint_t;
 
+  // Each bit ORs the candidates below (or above) it on its own, so the
+  // choice is a tree of OR gates and not a chain
   function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] candidates);
-    logic [SLOTS-1:0] seen;
-    seen = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      lowest_slot[s] = candidates[s] & ~seen[s];
-      if (s + 1 < SLOTS) begin
-        seen[s + 1] = seen[s] | candidates[s];
-      end
+      lowest_slot[s] = candidates[s] & ~|(candidates & ((SLOTS'(1) << s) - SLOTS'(1)));
     end
   endfunction
 
   function automatic logic [SLOTS-1:0] highest_slot(input logic [SLOTS-1:0] candidates);
-    logic [SLOTS-1:0] seen;
-    seen = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      highest_slot[s] = candidates[s] & ~seen[s];
-      if (s > 0) begin
-        seen[s - 1] = seen[s] | candidates[s];
-      end
+    for (int s = 0; s < SLOTS; s++) begin
+      highest_slot[s] = candidates[s] & ~|(candidates & ~((SLOTS'(2) << s) - SLOTS'(1)));
     end
   endfunction
 
@@ -101,7 +93,7 @@ module tile_dir #(
   assign slot_resident = slot_valid & slot_ready;
 
   // ==========================================================================
-  // Lookup stage registers
+  // Stage registers
   // ==========================================================================
 
   logic [LANES-1:0]              match_valid;
@@ -506,16 +498,26 @@ module tile_dir #(
   // Tile request port
   // ==========================================================================
 
-  logic        request_valid_q;
-  logic [31:0] request_data_q;
-  logic        request_load;
-  logic [3:0]  request_slot;
+  logic             request_valid_q;
+  logic [31:0]      request_data_q;
+  logic             request_load;
+  logic [SLOTS-1:0] request_one_hot;
+  tag_t             request_tag;
 
   // The register loads only when empty, so the late port ready reaches the
   // valid flop alone. Fills take far longer than the lost cycle.
   assign request_load  = (slot_owed != '0) && !request_valid_q;
-  assign request_slot  = slot_index(lowest_slot(slot_owed));
-  assign request_taken = request_load ? lowest_slot(slot_owed) : '0;
+  assign request_one_hot = lowest_slot(slot_owed);
+  assign request_taken   = request_load ? request_one_hot : '0;
+
+  always_comb begin
+    request_tag = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (request_one_hot[s]) begin
+        request_tag = request_tag | slot_tag[s];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -529,7 +531,7 @@ module tile_dir #(
 
   always_ff @(posedge core_clk) begin
     if (request_load) begin
-      request_data_q <= {epoch, request_slot, slot_tag[request_slot]};
+      request_data_q <= {epoch, slot_index(request_one_hot), request_tag};
     end
   end
 
