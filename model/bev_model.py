@@ -123,9 +123,10 @@ class Config:
 
     def flipped_product(self):
         """(lane, product) that the self-test register inverts, or None."""
-        if not self.self_test & 1:
+        lane, product = (self.self_test >> 1) & 3, (self.self_test >> 3) & 15
+        if not self.self_test & 1 or lane >= LANES or product > 10:
             return None
-        return ((self.self_test >> 1) & 3, (self.self_test >> 3) & 15)
+        return lane, product
 
 
 # -----------------------------------------------------------------------------

@@ -253,6 +253,11 @@ def test_self_test_flip_changes_only_its_lane():
     assert flipped[:8] == plain[:8]
     assert [s.frac_x for s in flipped[8:]] == [0] * 8
     assert cell_samples(config, word, self_test=False) == plain
+    config.self_test = 1 | 2 << 1 | 2 << 3
+    assert config.flipped_product() is None
+    config.self_test = 1 | 1 << 1 | 11 << 3
+    assert config.flipped_product() is None
+    assert cell_samples(config, word) == plain
 
 
 # -----------------------------------------------------------------------------
