@@ -26,17 +26,18 @@ module park_store #(
   // ==========================================================================
 
   // Each pointer carries one bit above the index, so that a region with
-  // equal indexes is empty when the top bits agree and full when they differ.
-  // No count is kept, and the late park and replay decisions only enable the
-  // pointer increments.
+  // equal indexes is full when the top bits differ. No count is kept, and
+  // the late park and replay decisions only enable the pointer increments.
+  // The empty flag is a flop, so the replay choice starts from flops.
   logic [SLOTS-1:0][INDEX_W:0] region_head;
   logic [SLOTS-1:0][INDEX_W:0] region_tail;
   logic [SLOTS-1:0]            region_empty;
+  logic [SLOTS-1:0]            region_last;
 
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
-      region_empty[r] = region_head[r] == region_tail[r];
-      region_full[r]  = region_head[r] == {~region_tail[r][INDEX_W], region_tail[r][INDEX_W-1:0]};
+      region_full[r] = region_head[r] == {~region_tail[r][INDEX_W], region_tail[r][INDEX_W-1:0]};
+      region_last[r] = region_head[r] + (INDEX_W + 1)'(1) == region_tail[r];
     end
   end
 
@@ -174,10 +175,16 @@ module park_store #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      region_head <= '0;
-      region_tail <= '0;
+      region_head  <= '0;
+      region_tail  <= '0;
+      region_empty <= '1;
     end else begin
       for (int r = 0; r < SLOTS; r++) begin
+        if (region_write[r]) begin
+          region_empty[r] <= 1'b0;
+        end else if (region_read[r]) begin
+          region_empty[r] <= region_last[r];
+        end
         if (region_read[r]) begin
           region_head[r] <= region_head[r] + (INDEX_W + 1)'(1);
         end
@@ -213,8 +220,21 @@ module park_store #(
   // Assertions
   // ==========================================================================
 
+  function automatic logic empty_flags_agree(input logic [SLOTS-1:0][INDEX_W:0] head, input logic [SLOTS-1:0][INDEX_W:0] tail, input logic [SLOTS-1:0] empty);
+    empty_flags_agree = 1'b1;
+    for (int r = 0; r < SLOTS; r++) begin
+      if (empty[r] != (head[r] == tail[r])) begin
+        empty_flags_agree = 1'b0;
+      end
+    end
+  endfunction
+
   // No park into a full region, and no replay of an empty one
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
                    ((region_write & region_full) == '0) && ((region_read & ~region_ready) == '0));
+
+  // The empty flags follow the pointers
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                   empty_flags_agree(region_head, region_tail, region_empty));
 
 endmodule
