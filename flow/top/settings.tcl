@@ -24,7 +24,6 @@ set strip_tracks        30.0
 # Banks
 # ----------------------------------------------------------------------------
 
-set bank_names          {u_bank0 u_bank1 u_bank2 u_bank3}
 set bank_halo           {1.08 2.16}
 set channel             5.4
 set channel_max         12.0
@@ -55,7 +54,6 @@ set pin_edges {
   south {cell_in_* bev_out_* ring_* alarm_* core_clk core_rst_n scan_* test_mode}
 }
 set pin_layers          {M4 M5 M6}
-set pin_pitch           0.192
 
 # ----------------------------------------------------------------------------
 # Grid and routing
