@@ -97,7 +97,7 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # The scan stitch gives the ring domain the last chains of the top.
-set ring_chains {26 27}
+set ring_chains {30 31}
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}

@@ -95,7 +95,8 @@ a multiplier to the monitor in the field.
 7. Scan
 =======
 
-The macro has 28 scan chains: chains 0 to 15 belong to the four banks, four
-chains each, and chains 16 to 27 to the top's own logic. Chains invert,
+The macro has 32 scan chains: chains 0 to 15 belong to the four banks, four
+chains each, chains 16 to 29 to the top's own ``core_clk`` logic and chains
+30 and 31 to its ``ring_clk`` logic. Chains invert,
 because the kit's scan flop has only an inverted output. Chain lengths are
 at most 1,000 flops.

@@ -128,12 +128,13 @@ which both are 1. A sender holds valid and its data until the transfer.
    ``ring_out_data``       out   8      ring byte (``ring_clk``)
    ``scan_en``             in    1      scan shift enable
    ``test_mode``           in    1      test mode: reset bypass, clock gates on
-   ``scan_in``             in    28     scan chain inputs
-   ``scan_out``            out   28     scan chain outputs
+   ``scan_in``             in    32     scan chain inputs
+   ``scan_out``            out   32     scan chain outputs
    ======================  ====  =====  ==========================================
 
-Scan chains 0 to 15 belong to the banks (bank b owns chains 4b to 4b+3) and
-chains 16 to 27 to the top's own logic. In functional mode ``scan_en`` and
+Scan chains 0 to 15 belong to the banks (bank b owns chains 4b to 4b+3),
+chains 16 to 29 to the top's own ``core_clk`` logic and chains 30 and 31 to
+its ``ring_clk`` logic. In functional mode ``scan_en`` and
 ``test_mode`` are 0.
 
 4. Cell stream

@@ -211,8 +211,9 @@ RAM; both figures are estimates.
 
 Scan chains have at most 1,000 flops, each on one clock domain, and shift at
 10 ns. ASAP7's scan flop has only an inverted output, so chains invert. The
-bank has 4 chains and the top's own logic 12, which the scan ports of the
-RTL already carry. Each bank's chains reach their own top-level scan ports.
+bank has 4 chains of about 400 flops. The top's own logic has about 14,300
+flops, so it has 14 chains on ``core_clk`` and 2 on ``ring_clk``, which the
+scan ports of the RTL already carry. Each bank's chains reach their own top-level scan ports.
 ``scan_en`` and ``test_mode`` are never registered, and ``scan_en`` reaches
 the scan flops through a buffer tree.
 

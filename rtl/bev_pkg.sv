@@ -15,7 +15,7 @@ package bev_pkg;
   localparam int PARK_DEPTH   = 32;
   localparam int MULTS        = 11;
   localparam int BANK_CHAINS  = 4;
-  localparam int TOP_CHAINS   = 12;
+  localparam int TOP_CHAINS   = 16;
   localparam int SCAN_CHAINS  = BANKS * BANK_CHAINS + TOP_CHAINS;
   localparam int RING_NODE    = 1;
 

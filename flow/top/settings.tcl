@@ -72,7 +72,7 @@ set mesh_pitch          10.8
 # Chains by clock: the scan port bits of each clock's chains. Bits 0 to 15
 # belong to the banks. The ring's chains are the last two, as the
 # constraints expect.
-set scan_chains         {core_clk {16 17 18 19 20 21 22 23 24 25} ring_clk {26 27}}
+set scan_chains         {core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29} ring_clk {30 31}}
 set chain_limit         1000
 
 # Inputs that reach a synchronizer's first stage.
@@ -94,6 +94,4 @@ set tap_master          TAPCELL_ASAP7_75t_R
 # Listed misses
 # ----------------------------------------------------------------------------
 
-set listed_misses [dict create \
-  "chain length" "The top has 12 chains (scan bits 16 to 27) for its 14,282 scan\
- flops, so its ten core_clk chains hold about 1,300 each; 1,000 a chain needs 13."]
+set listed_misses [dict create]

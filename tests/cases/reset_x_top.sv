@@ -79,7 +79,7 @@ module reset_x_top;
   logic         ring_in_ready;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_out;
 
   bev_gather dut (
     .core_clk        (core_clk),
@@ -110,7 +110,7 @@ module reset_x_top;
     .ring_out_data   (ring_out_data),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
-    .scan_in         (28'd0),
+    .scan_in         (32'd0),
     .scan_out        (scan_out)
   );
 
