@@ -101,15 +101,21 @@ module park_store #(
   // parked after the landing is still replayed. A region is chosen into an
   // empty choice register and read the next cycle from it, so the choice
   // never waits on the crossbar. That gives one replay every two cycles,
-  // against one tile landing in 128. The RAM's read data holds until the
+  // against one tile landing in 128. The region's head moves at the read,
+  // and no region is chosen while the choice register is full, so a region
+  // is never chosen twice for one entry. The RAM's read data holds until the
   // next read, so a replay waits there for a lane register.
   logic [SLOTS-1:0]       region_ready;
+  logic [SLOTS-1:0]       empty_next;
   logic [SLOTS-1:0]       region_read;
+  logic [BANKS-1:0]       bank_ready;
+  logic [BANKS-1:0]       bank_first;
   logic [SLOTS-1:0]       pick_one_hot;
   logic [3:0]             pick_region;
   logic [INDEX_W-1:0]     pick_index;
   logic                   pick_start;
   logic                   choice_valid_q;
+  logic [SLOTS-1:0]       choice_one_hot_q;
   logic [3:0]             choice_region_q;
   logic [INDEX_W-1:0]     choice_index_q;
   logic                   read_start;
@@ -122,9 +128,16 @@ module park_store #(
   assign pick_start = (region_ready != '0) & ~choice_valid_q;
 
   always_comb begin
-    region_ready = slot_resident & ~region_empty;
-    for (int r = 0; r < SLOTS; r++) begin
-      pick_one_hot[r] = region_ready[r] & ~|(region_ready & ((SLOTS'(1) << r) - SLOTS'(1)));
+    // Lowest bank with a ready region, then its lowest ready region
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ready[b] = region_ready[b * BANK_SLOTS +: BANK_SLOTS] != '0;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_first[b] = bank_ready[b] & ~|(bank_ready & ((BANKS'(1) << b) - BANKS'(1)));
+      for (int s = 0; s < BANK_SLOTS; s++) begin
+        pick_one_hot[b * BANK_SLOTS + s] = bank_first[b] & region_ready[b * BANK_SLOTS + s]
+                                           & ~|(region_ready[b * BANK_SLOTS +: BANK_SLOTS] & ((BANK_SLOTS'(1) << s) - BANK_SLOTS'(1)));
+      end
     end
     pick_region = '0;
     pick_index  = '0;
@@ -136,7 +149,7 @@ module park_store #(
     end
   end
 
-  assign region_read = pick_start ? pick_one_hot : '0;
+  assign region_read = read_start ? choice_one_hot_q : '0;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -165,11 +178,27 @@ module park_store #(
 
   always_ff @(posedge core_clk) begin
     if (pick_start) begin
-      choice_region_q <= pick_region;
-      choice_index_q  <= pick_index;
+      choice_one_hot_q <= pick_one_hot;
+      choice_region_q  <= pick_region;
+      choice_index_q   <= pick_index;
     end
     if (read_start) begin
       replay_bank_q <= choice_region_q[3:2];
+    end
+  end
+
+  // The ready flags are flops too, one cycle behind a landing. A region
+  // written in this cycle is not made ready, because its slot may have been
+  // taken as a victim in this cycle and still read resident. Any other slot
+  // leaves the resident state only with an empty region.
+  always_comb begin
+    for (int r = 0; r < SLOTS; r++) begin
+      empty_next[r] = region_empty[r];
+      if (region_write[r]) begin
+        empty_next[r] = 1'b0;
+      end else if (region_read[r]) begin
+        empty_next[r] = region_last[r];
+      end
     end
   end
 
@@ -178,13 +207,11 @@ module park_store #(
       region_head  <= '0;
       region_tail  <= '0;
       region_empty <= '1;
+      region_ready <= '0;
     end else begin
+      region_empty <= empty_next;
+      region_ready <= slot_resident & ~empty_next & ~region_write;
       for (int r = 0; r < SLOTS; r++) begin
-        if (region_write[r]) begin
-          region_empty[r] <= 1'b0;
-        end else if (region_read[r]) begin
-          region_empty[r] <= region_last[r];
-        end
         if (region_read[r]) begin
           region_head[r] <= region_head[r] + (INDEX_W + 1)'(1);
         end
@@ -229,9 +256,9 @@ module park_store #(
     end
   endfunction
 
-  // No park into a full region, and no replay of an empty one
+  // No park into a full region, and no read of an empty one
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-                   ((region_write & region_full) == '0) && ((region_read & ~region_ready) == '0));
+                   ((region_write & region_full) == '0) && ((region_read & region_empty) == '0));
 
   // The empty flags follow the pointers
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
