@@ -370,7 +370,9 @@ module tile_dir #(
           match_mask[l] <= cfg.bank_mask[sample[l].camera];
         end
       end
-      if (commit_free[l] && advance[l]) begin
+      // The stage's payload loads whenever the stage is free, since its valid
+      // bit alone says whether a sample came in
+      if (commit_free[l]) begin
         commit_slot[l]     <= resolved_slot[l];
         commit_one_hot[l]  <= resolved_one_hot[l];
         commit_allocate[l] <= allocate[l];
@@ -498,22 +500,26 @@ module tile_dir #(
   // Tile request port
   // ==========================================================================
 
+  // The lowest owed slot is chosen into a register, and its request word is
+  // formed from that register in the next cycle. The port register loads
+  // only when empty, so the late port ready reaches the valid flop alone.
+  // Fills take far longer than the cycles lost.
+  logic             choice_valid_q;
+  logic [SLOTS-1:0] choice_one_hot_q;
+  logic             choice_load;
   logic             request_valid_q;
   logic [31:0]      request_data_q;
   logic             request_load;
-  logic [SLOTS-1:0] request_one_hot;
   tag_t             request_tag;
 
-  // The register loads only when empty, so the late port ready reaches the
-  // valid flop alone. Fills take far longer than the lost cycle.
-  assign request_load  = (slot_owed != '0) && !request_valid_q;
-  assign request_one_hot = lowest_slot(slot_owed);
-  assign request_taken   = request_load ? request_one_hot : '0;
+  assign request_load  = choice_valid_q & ~request_valid_q;
+  assign choice_load   = (slot_owed != '0) & (~choice_valid_q | request_load);
+  assign request_taken = choice_load ? lowest_slot(slot_owed) : '0;
 
   always_comb begin
     request_tag = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (request_one_hot[s]) begin
+      if (choice_one_hot_q[s]) begin
         request_tag = request_tag | slot_tag[s];
       end
     end
@@ -521,17 +527,28 @@ module tile_dir #(
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      choice_valid_q  <= 1'b0;
       request_valid_q <= 1'b0;
-    end else if (request_load) begin
-      request_valid_q <= 1'b1;
-    end else if (tile_req_ready) begin
-      request_valid_q <= 1'b0;
+    end else begin
+      if (choice_load) begin
+        choice_valid_q <= 1'b1;
+      end else if (request_load) begin
+        choice_valid_q <= 1'b0;
+      end
+      if (request_load) begin
+        request_valid_q <= 1'b1;
+      end else if (tile_req_ready) begin
+        request_valid_q <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (choice_load) begin
+      choice_one_hot_q <= request_taken;
+    end
     if (request_load) begin
-      request_data_q <= {epoch, slot_index(request_one_hot), request_tag};
+      request_data_q <= {epoch, slot_index(choice_one_hot_q), request_tag};
     end
   end
 
