@@ -30,6 +30,7 @@ alone and before any repair.
    ==============  ==========  ========  ======  ======  ======  ======  ==========  ===========
    synth_bank_01   bev_bank    11,507    8,815   2,692   23.4    1,583   +3          -32.5
    synth_top_01    bev_gather  66,740    58,042  8,698   13.0    14,346  -9          -87.4
+   synth_top_02    bev_gather  64,001    57,652  6,349   9.9     14,330  0           -284.0
    ==============  ==========  ========  ======  ======  ======  ======  ==========  ===========
 
 Both netlists were proved equal to the RTL, and the bank's again after the
@@ -109,9 +110,43 @@ synchronized reset that drives only the ready gates would shorten it. The
 ideal-clock timing is worst in the lanes' reciprocal stages and the
 accumulator's channel sums, which layout repair still has to close.
 
-4. Not checked
+4. Reset synchronizers
+======================
+
+synth_top_02 follows the tile cache's timing changes and keeps the two
+reset synchronizers in the form of their RTL. A crossings check of
+signoff on synth_top_01, linked into a database, refused the core reset:
+
+.. code-block:: text
+
+   fail reset/core_rst_n: core_rst_n reaches u_ring.gen_active_camera[0].u_camera.u_gate.u_icg.ENA,
+        which is no flip-flop ... and 764 more
+
+Synthesis had merged the test bypass (``test_mode ? rst_pin_n :
+synchronized_n``) into the logic that the reset feeds, so the raw pin
+reached gate enables and flops beside its synchronizer. Kept whole, the
+bypass became one OA222 that still holds the consensus term of the pin and
+the synchronizer's output, which ``test_mode`` at 0 does not cut, and the
+check failed as before. A copy of ``reset_sync`` that writes the bypass as
+``(test_mode & rst_pin_n) | (~test_mode & synchronized_n)`` on named wires
+gave an AND of the pin with ``test_mode``, and every crossing item passed:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 78 s
+           pass reset/core_rst_n: 2 crossings
+           pass other/core_rst_n: 910 crossings
+
+The RTL's ``reset_sync`` still has the mux, so the check fails on the
+committed RTL until it takes that form.
+
+The ideal-clock slack of synth_top_02 is worst on the accumulator's
+context selects, whose fan-out of 32 to 82 synthesis leaves for layout to
+buffer. Its estimate counts those buffers and meets 943 ps.
+
+5. Not checked
 ==============
 
 The top was synthesized from RTL whose tile cache units were still being
-edited, so its counts will move. The top's layout has not been run, so its
-slack rests on the estimate alone.
+edited, so its counts will move. The crossings and structure checks ran on
+a synthesized netlist, not on a layout.
