@@ -97,10 +97,10 @@ module fill_ctrl (
   // ==========================================================================
 
   logic [bev_pkg::BANKS-1:0] beat_bank_q;
-  logic [3:0]   beat_slot_q;
-  logic [6:0]   beat_index_q;
-  logic         beat_last_q;
-  logic [255:0] beat_data_q;
+  logic [3:0]                beat_slot_q;
+  logic [6:0]                beat_index_q;
+  logic                      beat_last_q;
+  logic [255:0]              beat_data_q;
 
   // One valid a bank, so the crossbar blocks the bank straight from a flop
   always_ff @(posedge core_clk) begin
