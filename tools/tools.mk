@@ -38,10 +38,13 @@ EQUIV_CELL_LIBS := $(call cell_libs,L SL R)
 SYNTH_SETTINGS = effort $(SYNTH_EFFORT) vt $(SYNTH_VT_TAGS) bars $(SYNTH_DONT_USE) \
                  threads $(SYNTH_THREADS) tool $(shell gatesyn --version 2>/dev/null)
 
+# A netlist equal to the one before keeps its date, so that the layout
+# stages behind it are not redone.
 # $(1) top, $(2) output folder, $(3) SDC, $(4) RTL, $(5) macro Liberty,
 # $(6) macro LEF, $(7) black boxes, $(8) instances kept as written
 define synthesize
 	@mkdir -p $(2)
+	@if test -f $(2)/$(1).v; then cp -p $(2)/$(1).v $(2)/$(1).v.before; else rm -f $(2)/$(1).v.before; fi
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_RTL="$(4)" \
 	SYNTH_MACRO_LIBS="$(5)" SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" \
 	SYNTH_KEEP_INSTANCES="$(8)" \
@@ -50,6 +53,8 @@ define synthesize
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	  gatesyn --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || (tail -30 $(2)/synth.log; false)
+	@if test -f $(2)/$(1).v.before && cmp -s $(2)/$(1).v $(2)/$(1).v.before; then \
+	  touch -r $(2)/$(1).v.before $(2)/$(1).v; echo "$(1).v is unchanged"; fi
 	@grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(2)/synth.log
 endef
 
