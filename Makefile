@@ -189,7 +189,8 @@ model-test:
 CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stitched \
              eqcheck-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
              synth-top eqcheck-top early-top floorplan-check-top \
-             scan-shift-bank scan-shift-fault reset-x-check-bank reset-x-check-fault
+             scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
+             reset-x-check-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:
