@@ -169,7 +169,7 @@ bench: bench-bank bench-top
 early-bank: $(BANK_PLACED).def
 	signoff run signoff/bev_bank.toml --early $<
 
-early-top: $(TOP_SYNTH)/bev_gather.v
+early-top: $(TOP_FLOW)/placed.def
 	signoff run signoff/bev_gather.toml --early $<
 
 early: early-bank early-top
@@ -188,7 +188,7 @@ model-test:
 # The bank is placed ahead of the top's synthesis, which then reads its view.
 CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stitched \
              eqcheck-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
-             synth-top eqcheck-top early-top floorplan-check-top \
+             synth-top eqcheck-top floorplan-check-top early-top \
              scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
              reset-x-check-fault
 
