@@ -19,7 +19,53 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "bev_gather_tb",
+    "files": [
+      "rtl/accum.sv",
+      "rtl/bev_gather.sv",
+      "rtl/cell_front.sv",
+      "rtl/cfg_ring.sv",
+      "rtl/cfg_word.sv",
+      "rtl/fill_ctrl.sv",
+      "rtl/mod3_check.sv",
+      "rtl/mod3_residue.sv",
+      "rtl/park_ram.sv",
+      "rtl/park_store.sv",
+      "rtl/proj_lane.sv",
+      "rtl/proj_recip.sv",
+      "rtl/proj_tile_index.sv",
+      "rtl/reset_sync.sv",
+      "rtl/residue_check.sv",
+      "rtl/sync_cell.sv",
+      "rtl/tile_cache.sv",
+      "rtl/tile_dir.sv",
+      "rtl/two_rail_checker.sv",
+      "rtl/xbar.sv",
+      "tb/bev_tb_pkg.sv",
+      "tb/stream_check.sv",
+      "tb/bev_gather_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=misses",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/bev_model.py",
   "macros": [

@@ -10,6 +10,8 @@ module reset_sync (
 );
 
   logic synchronized_n;
+  logic bypass_n;
+  logic functional_n;
 
   sync_cell u_sync (
     .clk (clk),
@@ -17,6 +19,10 @@ module reset_sync (
     .q   (synchronized_n)
   );
 
-  assign rst_n = test_mode ? rst_pin_n : synchronized_n;
+  // Written as AND-OR on named wires: a mux lets synthesis merge the pin
+  // into the reset tree, so that the raw pin reaches flops with test_mode at 0.
+  assign bypass_n     = test_mode & rst_pin_n;
+  assign functional_n = ~test_mode & synchronized_n;
+  assign rst_n        = bypass_n | functional_n;
 
 endmodule
