@@ -20,10 +20,12 @@
 #                  skew between the levels                          =   5 -> 0
 #   near return    wire 1, hold 0, less 20 of skew                  = -19 -> -20
 #   test inputs    top budget 470, channel wire 130                 = 600
+#   scan outputs   top port budget 470, 300 um of M7 83, top output
+#                  buffer 50, late derate 30, rounded up            = 700
 #
 # An even split leaves the top over 240 ps at the far bank and the bank
-# 463 ps from pin to register. The scan and test inputs come straight from
-# the top's own test ports, so they carry that port's budget plus the wire.
+# 463 ps from pin to register. The scan and test ports run straight to the
+# top's own test ports, so they carry that port's budget plus the wire.
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -104,7 +106,9 @@ if {$mode eq "shift"} {
 if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+# The outputs drive up to 300 um of the top's M7 rather than a pin, which
+# the placed top measures at about 45 fF.
+set_load 50 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -128,6 +132,7 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core -min 0    $functional_inputs
   set_input_delay  {*}$core -max 600  $test_inputs
   set_input_delay  {*}$core -min 0    $test_inputs
-  set_output_delay {*}$core -max 450  [concat $functional_outputs $test_outputs]
+  set_output_delay {*}$core -max 450  $functional_outputs
+  set_output_delay {*}$core -max 700  $test_outputs
   set_output_delay {*}$core -min -20  [concat $functional_outputs $test_outputs]
 }

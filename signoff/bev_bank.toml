@@ -43,9 +43,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.450]
 
 [[timing.port]]
-name      = ["ret_*", "scan_out*"]
+name      = ["ret_*"]
 modes     = ["func"]
 output_ns = [-0.020, 0.450]
+
+# The scan outputs feed the top's scan ports directly, with their budget.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [-0.020, 0.700]
 
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*"]
@@ -61,7 +67,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 10.0
+load_ff   = 50.0
 
 # ----------------------------------------------------------------------------
 # Scan
