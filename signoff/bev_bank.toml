@@ -31,6 +31,11 @@ sdc  = ["constraints/bev_bank.sdc"]
 name  = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# The top's park RAM, which the bank's bench, the top's, instantiates.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
