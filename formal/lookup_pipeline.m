@@ -27,6 +27,7 @@ const
   MERGE_EQUAL_TAGS    : true;
   RECHECK_AT_PARK     : true;
   REPLAY_UNTIL_EMPTY  : true;
+  MASK_PARKED_READY   : true;
   GUARD_HIT_VICTIMS   : true;
   GUARD_COMMIT_VICTIMS : true;
 
@@ -159,6 +160,8 @@ var
   noc_queue   : array [epoch_t] of array [slot_t] of noc_entry_t;
   noc_fill    : noc_fill_t;
   flush_done  : boolean;
+  -- Registered replay-ready flags, one cycle behind the slot state
+  ready       : array [slot_t] of boolean;
   -- Only without replay until empty: the entries that a region held when
   -- its slot landed, which are all that it replays
   replay_left : array [slot_t] of count_t;
@@ -284,6 +287,7 @@ begin
   flush_done := false;
   for s : slot_t do
     replay_left[s] := 0;
+    ready[s] := false;
   endfor;
 end;
 
@@ -718,8 +722,11 @@ begin
   if !choice.valid then
     ready_slot := false;
     for t : slot_t do
-      if !ready_slot & directory[t].state = RESIDENT & region[t].count > 0
+      if !ready_slot & ready[t]
        & (REPLAY_UNTIL_EMPTY | replay_left[t] > 0) then
+        if directory[t].state != RESIDENT | region[t].count = 0 then
+          error "replay of a slot that is not resident";
+        endif;
         ready_slot := true;
         if !REPLAY_UNTIL_EMPTY then
           replay_left[t] := replay_left[t] - 1;
@@ -750,6 +757,17 @@ begin
   if landed & !REPLAY_UNTIL_EMPTY then
     replay_left[landing] := next_region[landing].count;
   endif;
+
+  -- A region parked into in this cycle is not made ready, since its slot
+  -- may be a victim of this cycle that still reads resident
+  for t : slot_t do
+    ready[t] := directory[t].state = RESIDENT & next_region[t].count > 0;
+    for l : lane_t do
+      if MASK_PARKED_READY & to_park[l] & commit[l].slot = t then
+        ready[t] := false;
+      endif;
+    endfor;
+  endfor;
 
   -- Lane request registers: replay first, then the commit stage's point
   for l : lane_t do

@@ -18,9 +18,10 @@ model_space   := $(model_empty) $(model_empty)
 
 # Deadlock is checked by the liveness property of each model, so the
 # verifier's own stuck-state check is off: a finished run has no rule left.
+# States are kept unpacked, which is faster and needs under 1 GB here.
 # $(call model_build,NAME,SOURCE)
 define model_build
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off \
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off \
 	  --output $(MODEL_DIR)/$(1).c $(2)
 	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 endef
@@ -80,3 +81,4 @@ model-faults: $(MODEL_DIR)/lookup_pipeline_deep.m | $(MODEL_DIR)
 	$(call model_fault,no_commit_guard,$(MODEL_SOURCE)/lookup_pipeline.m,GUARD_COMMIT_VICTIMS,victim in use)
 	$(call model_fault,no_hit_guard,$(MODEL_DIR)/lookup_pipeline_deep.m,GUARD_HIT_VICTIMS,read of a slot that is not resident)
 	$(call model_fault,no_late_park,$(MODEL_DIR)/lookup_pipeline_deep.m,RECHECK_AT_PARK REPLAY_UNTIL_EMPTY,every accepted point is served)
+	$(call model_fault,no_ready_mask,$(MODEL_SOURCE)/lookup_pipeline.m,MASK_PARKED_READY,replay of a slot that is not resident)
