@@ -71,8 +71,21 @@ module bev_bank (
     end
   end
 
+  // The checks hold from the first reset on, since a random start state
+  // breaks them before any reset has acted. The initial value is for
+  // simulation; the flag drives nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if (!s1_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Requests and fills never share a cycle
-  assert property (@(posedge core_clk) disable iff (s1_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (s1_rst_n !== 1'b1 || !checks_on)
                    !(s1_request_valid && s1_fill_valid));
 
   // --------------------------------------------------------------------------

@@ -256,12 +256,25 @@ module park_store #(
     end
   endfunction
 
+  // The checks hold from the first reset on, since a random start state
+  // breaks them before any reset has acted. The initial value is for
+  // simulation; the flag drives nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // No park into a full region, and no read of an empty one
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    ((region_write & region_full) == '0) && ((region_read & region_empty) == '0));
 
   // The empty flags follow the pointers
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    empty_flags_agree(region_head, region_tail, region_empty));
 
 endmodule

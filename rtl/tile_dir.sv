@@ -582,16 +582,29 @@ module tile_dir #(
     end
   endfunction
 
+  // The checks hold from the first reset on, since a random start state
+  // breaks them before any reset has acted. The initial value is for
+  // simulation; the flag drives nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // No two valid slots hold one tag
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    tags_unique(slot_valid, slot_tag));
 
   // A reference count never underflows or passes the samples that can hold it
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    refs_safe(slot_refs, refs_up, refs_down));
 
   // Every victim is invalid or resident and unreferenced
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    (allocate_write & ~free_slot) == '0);
 
 endmodule

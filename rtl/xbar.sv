@@ -264,12 +264,25 @@ module xbar #(
     end
   endfunction
 
+  // The checks hold from the first reset on, since a random start state
+  // breaks them before any reset has acted. The initial value is for
+  // simulation; the flag drives nothing but the checks.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // At most LANES returns a cycle, and at most one for each lane
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    single_returns(return_from, ret_valid_q));
 
   // No request and fill beat to one bank in one cycle
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on)
                    (req_valid_q & fill_valid_q) == '0);
 
 endmodule
