@@ -295,7 +295,11 @@ its last beat.
 
 The epoch is an 8-bit count kept in flops that no reset clears. It advances
 by one when a core reset ends, so fills requested before any of the last
-255 core resets are dropped. Its value after power-up is arbitrary.
+255 core resets are dropped. Its value after power-up is arbitrary, so a
+four-state simulation shows the first fill's writes as unknown; the
+four-state reset check therefore sends no fill.
+
+Tile requests leave at most one every two cycles, and their order is free.
 
 7. Safety alarm
 ===============
@@ -416,11 +420,14 @@ only its timing.
    ===========================================  ====================================================
    Case                                         Outcome
    ===========================================  ====================================================
-   Two lanes on one bank in one cycle           the lower lane is issued, the other waits one cycle
-                                                in its lane request register
+   Two lanes on one bank in one cycle           a request that has already waited goes first, then
+                                                the lower lane; the other waits in its lane
+                                                request register
    A fill beat and a sample on one bank         the fill beat is written, the sample waits
    Two lanes miss on one tile in one cycle      one slot is allocated and one request sent; both
                                                 samples park on it
+   Two lanes miss on two tiles with one free    the lower lane allocates, the upper lane waits one
+   victim                                       cycle and looks up again
    A lookup misses on a tile allocated by an    the allocation is seen; the sample parks on it and
    earlier lookup still in the pipeline         no second request is sent
    A hit and a miss in one cycle                the hit slot is not a victim in that cycle, nor
@@ -428,6 +435,8 @@ only its timing.
    A replay and a new point on one lane         the replay takes the lane request register, the
                                                 new point waits
    Two parks into one park RAM in one cycle     the lower lane parks, the other lane waits one cycle
+   Replays of one slot                          in park order; the order of returns within a cell
+                                                is free, since the sum does not depend on it
    A lookup and the landing of its slot         the sample is either issued or parked and then
                                                 replayed; it is never lost
    A park region full                           the lane waits until its slot lands
