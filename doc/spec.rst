@@ -225,3 +225,45 @@ specification bit for bit. The self-checking top-level testbench carries its
 own scoreboard, which one of its runs checks against vectors from the model.
 The directory, fill, park and replay rules were model-checked before their
 RTL was written (``formal/``).
+
+10. Tile cache rules
+====================
+
+The protocol models settled the following rules, which the RTL follows. The
+interface specification, section 10, gives their outcome at the ports.
+
+.. table:: Rules settled by the protocol models
+
+   ===================  ==================================================================
+   Subject              Rule
+   ===================  ==================================================================
+   Reference counts     A count rises in the commit stage, one cycle after lookup, and
+                        falls when a lane request register issues to its bank. Parked
+                        samples, replay registers and lane registers each hold one
+   Victims              An invalid slot, or a resident one with no reference, in the
+                        camera's bank mask; never a slot hit in that cycle by either lane,
+                        nor one that a commit-stage sample holds. Empty slots go first;
+                        even lanes take the lowest index and odd lanes the highest
+   Merge                A lane whose tag equals a lower lane's takes that lane's slot and
+                        commits in the same cycle
+   Forwarding           A lookup whose tag equals a commit-stage sample's takes that
+                        sample's slot; a hit on a slot that an uncommitted allocation is
+                        taking is ignored
+   Park-stage re-check  The commit stage writes the directory once and reads the slot
+                        state again in every cycle that it holds the sample: resident goes
+                        to the lane register, pending to the park RAM
+   Replay               Runs whenever a resident slot's region holds entries, one every
+                        two cycles, in park order within a region and lowest region first.
+                        This rule alone, or the re-check alone, closes finding R8; the RTL
+                        keeps both
+   Frame switch         The flush waits until the lookup and commit stages are empty
+   Fill                 The beat count restarts after every last beat and at reset. A slot
+                        becomes resident when its last beat enters the bank request
+                        register, so every later read follows that beat to the RAM
+   ===================  ==================================================================
+
+The models run at the smallest size at which requests collide: two lanes,
+two banks of one or two slots, two cameras of two tiles, three frames,
+two-beat tiles, park regions of one entry, two epochs and one core reset.
+They leave out 128-beat tiles, 32-entry regions, the epoch's wrap, the
+accumulator, outside points and commits, which the testbench covers.
