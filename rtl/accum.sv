@@ -348,8 +348,10 @@ module accum #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (stage_b_valid_q) begin
-      out_data_q[32 * stage_b_group_q +: 32] <= clamped;
+    for (int group = 0; group < 4; group++) begin
+      if (stage_b_valid_q && stage_b_group_q == 2'(group)) begin
+        out_data_q[32 * group +: 32] <= clamped;
+      end
     end
   end
 
