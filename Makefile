@@ -159,10 +159,10 @@ lock:
 	signoff lock
 
 bench-bank:
-	signoff run signoff/bev_bank.toml --only lock,design,bench
+	signoff run signoff/bev_bank.toml --only lock,design,bench,mutants
 
 bench-top:
-	signoff run signoff/bev_gather.toml --only lock,design,bench
+	signoff run signoff/bev_gather.toml --only lock,design,bench,mutants
 
 bench: bench-bank bench-top
 
