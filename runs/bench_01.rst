@@ -47,8 +47,8 @@ The following table gives the figures of the runs.
    Bench runs passed                  11 of 11        11 of 11
    Cycles per two-camera cell         8.0             8.0
    Bank latency spread (cycles)       0               0
-   Line coverage                      98.9%           BANKLINE
-   Branch coverage                    98.0%           100%      
+   Line coverage                      98.9%           100%
+   Branch coverage                    98.0%           100%
    Mutants caught, all modules        28 of 30        29 of 30
    Mutants caught, control logic      19 of 20        20 of 20
    Bench time, build and 11 runs      215 s           213 s
