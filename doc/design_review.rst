@@ -23,68 +23,74 @@ The following table lists every finding with its fix.
 
 .. table:: Review findings
 
-   ====  ==========================================  ========  ============================================  ==================================
-   Row   Failing case                                Severity  Fix                                           Covered by
-   ====  ==========================================  ========  ============================================  ==================================
-   R1    Both lanes step one camera, so neighbouring serious   Each lane takes one camera of the cell, and   ``workload`` (8 cycles a cell);
-         points hit one single-port bank and a                 each camera allocates tiles only in its       ``conflicts`` (overlapping masks
-         two-camera cell takes 16 cycles                       configured bank mask                          show the stall)
-   R2    Two lookups miss on one new tile in one     serious   Same-cycle tag merge, forwarding of           ``conflicts``; directory assertion
-         cycle or back to back and allocate two                allocations in flight, lane stall on a        that no two valid slots share a
-         slots; two parks into one park RAM lose               park-RAM write conflict                       tag; lookup pipeline model
+   ====  ============================================  ========  ============================================  ==================================
+   Row   Failing case                                  Severity  Fix                                           Covered by
+   ====  ============================================  ========  ============================================  ==================================
+   R1    Both lanes step one camera, so neighbouring   serious   Each lane takes one camera of the cell, and   ``workload`` (8 cycles a cell);
+         points hit one single-port bank and a                   each camera allocates tiles only in its       ``conflicts`` (overlapping masks
+         two-camera cell takes 16 cycles                         configured bank mask                          show the stall)
+   R2    Two lookups miss on one new tile in one       serious   Same-cycle tag merge, forwarding of           ``conflicts``; directory assertion
+         cycle or back to back and allocate two                  allocations in flight, lane stall on a        that no two valid slots share a
+         slots; two parks into one park RAM lose                 park-RAM write conflict                       tag; lookup pipeline model
          one
-   R3    The next frame hits the previous frame's    serious   Frame parity in the cell word, the tag and    ``frames``
-         tiles                                                 the tile request
-   R4    A replay beside two lane requests gives     serious   Replays take lane request registers ahead     ``misses``; assertion of at most
-         three returns in one cycle; forcing                   of new points; a point waiting for a victim   ``LANES`` returns a cycle
-         replays through an occupied lane register             or park space waits ahead of the lane
-         deadlocks at a cold start                             register
-   R5    A ring reset alone makes the core commit    serious   Four-phase level handshake in which each      ``resets`` (ring reset in traffic,
-         cleared shadow values                                 reset clears only its own signal; shadow      core reset during a commit)
-                                                               registers without reset; unconfigured core
-                                                               after a core reset
-   R6    A fill still owed at a core reset lands in  serious   Requests carry slot and epoch, fills return   ``resets`` (core reset at several
-         a slot allocated after the reset                      them in the tag, and unmatched beats are      beats of a fill); protocol model
-                                                               accepted and dropped
-   R7    Every input accepts a transfer in the       serious   Ready outputs are gated by the domain's       ``resets`` (protocol checker: no
-         cycle its reset is asserted                           synchronized reset; since S4 the reset is     handshake while in reset)
-                                                               synchronized on assertion too, so the gate
-                                                               is a registered signal
-   R8    A sample parked just as its slot lands is   serious   The slot state is read again at the park      ``misses`` (last beat in each cycle
-         never replayed                                        stage, and replay runs until the region is    around a lookup); lookup pipeline
-                                                               empty with no older lookup in flight          model
-   R9    A registered ``scan_en`` breaks the bank's  serious   Clock and test ports are not registered;      scan shift simulation of both
-         chains                                                ``scan_en`` gets a buffer tree                levels (not run yet)
-   R10   An east-edge spine cannot carry the upper   serious   Bank pins on the south edge; upper banks      top global route (not run yet);
-         banks' buses                                          reached on M7 over the banks below and        floorplan check of pin sides and
-                                                               through the channels between them             channels
-   R11   The L-shaped top cannot reach 53%           serious   Outline derived at the smallest size that     floorplan check (utilization),
-         utilization with four equal banks                     the rules allow; the shortfall is recorded    figure in the README
-   R12   Bank hold budgets taken from the far bank   serious   Each bank port budget is a window: ``-max``   flat timing at the fast corner
-         fail at the near banks                                from the farthest bank, ``-min`` from the     (not run yet)
-                                                               nearest
-   R13   The tile ports barely fit a 12 um           minor     Height of the west strip derived from the     floorplan check (pin sides); top
-         corridor                                              pin and track count                           global route (not run yet)
-   S1    A one-bit frame parity lets a tile from     serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
-         two frames ago hit as current                         parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)
-                                                               are invalidated
-   S2    A slot can be evicted while a hit on it is  serious   A slot hit in the same cycle, or by a lookup  ``conflicts`` (hit and miss in one
-         still in the pipeline                                 whose count is not yet written, is no victim  cycle); lookup pipeline model
-   S3    The reset epoch is cleared by the reset     serious   An 8-bit epoch in flops that no reset         ``resets`` (core reset during a
-         that it must tell apart                               clears, advanced at the end of each core      fill, then a miss on the same slot)
-                                                               reset
-   S4    An asynchronous reset assertion reaches     serious   The synchronizer samples assertion and        ``resets`` (reset asserted at
-         synchronous-reset flops and neighbours                release; every reset and ready gate comes     several phases; minimum length)
-         unaligned to the clock                                from its registered output
-   S5    The tile stride is undefined, so the block  serious   The interface specification fixes a stride    model tests; ``workload`` checks
-         and the tile supplier can disagree on                 of 15 pixels, pixel (0, 0) of each tile and   pixels against the stated layout
-         pixels                                                the apron's contents
-   ====  ==========================================  ========  ============================================  ==================================
+   R3    The next frame hits the previous frame's      serious   Frame parity in the cell word, the tag and    ``frames``
+         tiles                                                   the tile request
+   R4    A replay beside two lane requests gives       serious   Replays take lane request registers ahead     ``misses``; assertion of at most
+         three returns in one cycle; forcing                     of new points; a point waiting for a victim   ``LANES`` returns a cycle
+         replays through an occupied lane register               or park space waits ahead of the lane
+         deadlocks at a cold start                               register
+   R5    A ring reset alone makes the core commit      serious   Four-phase level handshake in which each      ``ring_reset`` (ring reset in
+         cleared shadow values                                   reset clears only its own signal; shadow      traffic), ``core_reset`` (core
+                                                                                                               reset during a commit)
+                                                                 registers without reset; unconfigured core
+                                                                 after a core reset
+   R6    A fill still owed at a core reset lands in    serious   Requests carry slot and epoch, fills return   ``core_reset`` (core reset at several
+         a slot allocated after the reset                        them in the tag, and unmatched beats are      beats of a fill); protocol model
+                                                                 accepted and dropped
+   R7    Every input accepts a transfer in the         serious   Ready outputs are gated by the domain's       ``reset_timing``; protocol checker (no
+         cycle its reset is asserted                             synchronized reset; since S4 the reset is     handshake while in reset)
+                                                                 synchronized on assertion too, so the gate
+                                                                 is a registered signal
+   R8    A sample parked just as its slot lands is     serious   The slot state is read again at the park      ``misses`` (last beat in each cycle
+         never replayed                                          stage, and replay runs until the region is    around a lookup); lookup pipeline
+                                                                 empty with no older lookup in flight          model
+   R9    A registered ``scan_en`` breaks the bank's    serious   Clock and test ports are not registered;      scan shift simulation of both
+         chains                                                  ``scan_en`` gets a buffer tree                levels (bank passed, top on a trial
+                                                                                                               netlist only)
+   R10   An east-edge spine cannot carry the upper     serious   Bank pins on the south edge; upper banks      top trial global route (292 tracks
+         banks' buses                                            reached on M7 over the banks below and        over, open); floorplan check of pin
+                                                                 through the channels between them             sides and channels
+   R11   The L-shaped top cannot reach 53%             serious   Outline derived at the smallest size that     floorplan check (utilization),
+         utilization with four equal banks                       the rules allow; the shortfall is recorded.   figure in the README
+                                                                 The top's logic came out four times the
+                                                                 plan's, so the placed top holds 54.6%
+   R12   Bank hold budgets taken from the far bank     serious   Each bank port budget is a window: ``-max``   flat timing at the fast corner
+         fail at the near banks                                  from the farthest bank, ``-min`` from the     (not run yet)
+                                                                 nearest
+   R13   The tile ports barely fit a 12 um             minor     Height of the west strip derived from the     floorplan check (pin sides); top
+         corridor                                                pin and track count                           global route (not run yet)
+   S1    A one-bit frame parity lets a tile from       serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
+         two frames ago hit as current                           parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)
+                                                                 are invalidated
+   S2    A slot can be evicted while a hit on it is    serious   A slot hit in the same cycle, or by a lookup  ``conflicts`` (hit and miss in one
+         still in the pipeline                                   whose count is not yet written, is no victim  cycle); lookup pipeline model
+   S3    The reset epoch is cleared by the reset       serious   An 8-bit epoch in flops that no reset         ``core_reset`` (core reset during a
+         that it must tell apart                                 clears, advanced at the end of each core      fill, then a miss on the same slot)
+                                                                 reset
+   S4    An asynchronous reset assertion reaches       serious   The synchronizer samples assertion and        ``reset_timing`` (reset asserted at
+         synchronous-reset flops and neighbours                  release; every reset and ready gate comes     several phases; minimum length)
+         unaligned to the clock                                  from its registered output
+   S5    The tile stride is undefined, so the block    serious   The interface specification fixes a stride    model tests; ``vectors`` checks
+         and the tile supplier can disagree on                   of 15 pixels, pixel (0, 0) of each tile and   pixels against the stated layout
+         pixels                                                  the apron's contents
+   ====  ============================================  ========  ============================================  ==================================
 
 3. State of the covers
 ======================
 
 The covers are the runs of the top-level testbench, the RTL assertions, the
-protocol models and the flow runs named above. Their results are given in
-the run records under ``runs/`` and in the README's results table. A cover
-marked "not run yet" has no result so far.
+protocol models and the flow runs named above. Every testbench run passes on
+the RTL (Bench 01), and both protocol models pass with each fix shown
+necessary by a model with that fix switched off. The flow covers stand as
+the table says: a cover marked "not run yet" has no result so far, and the
+top's trial global route still overflows.

@@ -60,16 +60,16 @@ clock arrival at the macro's port registers.
 
 .. table:: External delays in function mode
 
-   ==============================  ========  ==================================
-   Interface                       Budget    Neighbour
-   ==============================  ========  ==================================
-   ``cell_in_*``                   380 ps    adjacent block
-   ``bev_out_*``                   420 ps    adjacent block
-   ``tile_req_*``, ``tile_fill_*`` 510 ps    NoC, across the die
-   ``alarm_*``                     470 ps    safety monitor
-   ``ring_*``                      2.5 ns    ring neighbours
-   ``scan_*``, ``test_mode``       470 ps    test controller
-   ==============================  ========  ==================================
+   ================================  ========  ==================================
+   Interface                         Budget    Neighbour
+   ================================  ========  ==================================
+   ``cell_in_*``                     380 ps    adjacent block
+   ``bev_out_*``                     420 ps    adjacent block
+   ``tile_req_*``, ``tile_fill_*``   510 ps    NoC, across the die
+   ``alarm_*``                       470 ps    safety monitor
+   ``ring_*``                        2.5 ns    ring neighbours
+   ``scan_*``, ``test_mode``         470 ps    test controller
+   ================================  ========  ==================================
 
 In scan shift every port has 5 ns at 10 ns. Every port is modelled with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.

@@ -49,18 +49,18 @@ sign-off configuration.
 
 The following table gives the figures of the placed bank.
 
-=============================  ==========
-Figure                         Value
-=============================  ==========
-Worst setup slack at SS        +49.7 ps
-Total negative slack           0
-Worst slack after global route +52.8 ps
-Global-route overflow          0
-Utilization                    55.65%
-Cells, taps included           14,433
-SLVT share                     7.3%
-Scan chains                    4 x 396
-=============================  ==========
+===============================  ==========
+Figure                           Value
+===============================  ==========
+Worst setup slack at SS          +49.7 ps
+Total negative slack             0
+Worst slack after global route   +52.8 ps
+Global-route overflow            0
+Utilization                      55.65%
+Cells, taps included             14,433
+SLVT share                       7.3%
+Scan chains                      4 x 396
+===============================  ==========
 
 Hold was not judged, because the clocks are ideal until the tree is
 built. The bank's outputs are sized for the 10 fF load of its constraints,

@@ -61,16 +61,17 @@ Each survivor below still needs a better test.
 
 .. table:: Surviving mutants
 
-   =====  ========================================================  ==================================
-   Level  Mutant                                                    Why the bench misses it
-   =====  ========================================================  ==================================
-   top    ``u_recip.g_stage[3].divisor3_q[9]`` stuck at 0 in the     the divider was rewritten since;
-          reciprocal's subtraction                                  the draw moves with it
-   top    bit 6 of ``image_limit`` stuck at 0 in the bounds test     no run uses an image size whose
-                                                                    limit has bit 6 set, with points
-                                                                    at that edge
-   top    ``commit_valid[0]`` stuck at 1 in the directory's commit  a held commit-stage sample is not
-          stage                                                     told apart from a new one
-   bank   the footprint register's clock-gate enable stuck at 1     the bank's outputs are not seen
-                                                                    while idle from the top's ports
-   =====  ========================================================  ==================================
+   =====  ========================================  ====================================
+   Level  Mutant                                    Why the bench misses it
+   =====  ========================================  ====================================
+   top    ``u_recip.g_stage[3].divisor3_q[9]``      the divider was rewritten since, so
+          stuck at 0 in the reciprocal's            the draw moves with it
+          subtraction
+   top    bit 6 of ``image_limit`` stuck at 0 in    no run uses an image size whose
+          the bounds test                           limit has bit 6 set, with points at
+                                                    that edge
+   top    ``commit_valid[0]`` stuck at 1 in the     a held commit-stage sample is not
+          directory's commit stage                  told apart from a new one
+   bank   the footprint register's clock-gate       the bank's outputs are not seen
+          enable stuck at 1                         while idle from the top's ports
+   =====  ========================================  ====================================
