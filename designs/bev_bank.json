@@ -50,7 +50,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 16,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
@@ -62,8 +62,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=random +seed=3"
+      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=vectors",
@@ -73,8 +73,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=random +seed=3"
+      "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",
