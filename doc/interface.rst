@@ -73,7 +73,9 @@ A core reset clears the lanes, the tile directory (every slot invalid), the
 park regions, the accumulator contexts, the alarm and the commit
 acknowledge. It advances the fill epoch by one (section 6.3). The active
 configuration is kept but marked unconfigured, so ``cell_in_ready`` stays 0
-after the reset until the next commit completes. Cells that were accepted
+after the reset until the next commit completes. A commit whose request is
+still raised when the core leaves reset is taken then, so a commit in
+flight across a core reset completes; the host may commit again at any time. Cells that were accepted
 before the reset are lost, and no output is produced for them. Fill beats
 that were requested before the reset are accepted after it and dropped.
 
@@ -314,7 +316,9 @@ held at 1 until a core reset. A faulty product shows on the pair at most 16
 cycles after its point entered the lane.
 
 The self-test register inverts bit 0 of one product of one lane on every
-point that the lane steps, which the check must report. A lane or product
+point that the lane steps, which the check must report. The inverted
+product also feeds the datapath, so that lane's samples may be wrong while
+the self-test is on. A lane or product
 field that names no multiplier disables the self-test.
 
 8. Configuration ring
