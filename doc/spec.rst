@@ -186,15 +186,70 @@ onto their pins in the channel. A channel therefore needs room only for the
 via stacks from M7 to the M5 pins and for the top's own cells in it, and is
 kept at 12 um or less.
 
-6.3 Utilization
+6.3 Outline of the bank
+-----------------------
+
+The bank's width is set by its pins. Its 568 ports at one pin every three
+M7 tracks take 109.06 um, and 2.16 um of clearance on each side gives a
+core 111.24 um wide; the four RAMs with their two pin columns need only
+103.5 um. The height is the smallest at which the synthesized cells
+(1,662 um2), the taps (about 85 um2) and the RAMs (5,618 um2) fill 54% of
+the core, which gives 122.58 um. With a 1.08 um margin the die is
+113.40 x 124.74 um. The RAMs stand along the north edge, RAMs 0 and 2
+facing the west logic column and RAMs 1 and 3 the east one, and the
+datapath runs along the south edge under them.
+
+6.4 Outline of the top
+----------------------
+
+The west strip under the stack is sized by the larger of three needs: the
+1,170 nets that cross it at 30 tracks a micron (39.0 um), the 305 west-edge
+pins (18.9 um), and the top's cells and taps at 60% of the rows that the L
+leaves them (68.04 um). The cells decide, so the strip is 68.04 um, and the
+south-east strip under ``u_bank3`` is 102.87 um. The channels between the
+stacked banks are 5.4 um: with 2.16 um, the drops of 568 pins onto each
+upper bank ran out of tracks in a trial global route. The bounding box is
+233.71 x 457.38 um and the L-shaped core 78,683 um2, for a planned
+utilization of 52.5%.
+
+6.5 Utilization
 ---------------
 
 Utilization counts standard cells (taps included, fill and decap left out)
 and macros over the core area. At the top the core is the L-shaped area,
 and each bank counts with its own contents. The targets are 54% in the bank
 and 53% at the top. The quadrant beside the notch leaves about half a bank
-of top area whatever the stack, so the top falls short of its target. That
-shortfall is a known miss of the floorplan and is recorded with its figure.
+of top area whatever the stack, so the plan expected the top to fall short
+of its target. The top's own logic came out at about four times the plan's
+17,000 cells, which fills that area, so the placed top holds 54.6%.
+
+6.6 Port budgets of the bank
+----------------------------
+
+Every functional bank port is registered at both ends, so a budget is the
+part of one cycle spent outside the bank. The following table gives the
+budgets and their derivation, with ``-max`` from the farthest bank
+(``u_bank0``, about 250 um of M7 from the crossbar) at SS and ``-min`` from
+the nearest at FF.
+
+.. table:: Bank port budgets in function mode
+
+   ==========================  =======  =======  ===============================================
+   Ports                       -max     -min     Derivation
+   ==========================  =======  =======  ===============================================
+   ``req_*``, ``fill_*``,      450 ps   0 ps     far path 208 ps (clock to output 70, driver 45,
+   ``core_rst_n``                                300 um of M7 83, derate 10); (943 - 30) / 2
+                                                 rounded down; near path 5 ps, taken as 0
+   ``ret_*``                   450 ps   -20 ps   far path 150 ps; near path 1 ps of wire less
+                                                 20 ps of skew between the levels
+   ``scan_out``                700 ps   -20 ps   the top's scan port budget 470, 300 um of M7
+                                                 83, output buffer 50, derate 30
+   ``scan_en``,                600 ps   0 ps     the top's test port budget 470 and 130 ps of
+   ``test_mode``, ``scan_in``                    channel wire
+   ==========================  =======  =======  ===============================================
+
+In shift mode every bank port has 5 ns at 10 ns. The bank's outputs drive
+50 fF, near the 45 fF of M7 that the placed top shows.
 
 7. Power
 ========
