@@ -147,8 +147,7 @@ module bev_gather #(
   sample_t [LANES-1:0]                 sample;
   logic [LANES-1:0]                    sample_ready;
   logic [LANES-1:0][2*MULTS-1:0][1:0]  residue_rails;
-  logic [LANES-1:0][3:0]               lane_points_q;
-  logic                                lanes_empty;
+  logic [LANES-1:0]                    lane_idle;
   logic                                lookup_idle;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
@@ -163,28 +162,16 @@ module bev_gather #(
       .in_valid      (point_valid[lane]),
       .in_ready      (point_ready[lane]),
       .in_point      (point[lane]),
+      .idle          (lane_idle[lane]),
       .out_valid     (sample_valid[lane]),
       .out_ready     (sample_ready[lane]),
       .out_sample    (sample[lane]),
       .residue_rails (residue_rails[lane])
     );
 
-    // The lane has no idle output, so the points between its input and
-    // output handshakes are counted here. It holds at most 11.
-    always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
-        lane_points_q[lane] <= '0;
-      end else begin
-        lane_points_q[lane] <= lane_points_q[lane]
-                               + 4'(point_valid[lane] & point_ready[lane])
-                               - 4'(sample_valid[lane] & sample_ready[lane]);
-      end
-    end
-
   end
 
-  assign lanes_empty = lane_points_q == '0;
-  assign pipe_idle   = lanes_empty & lookup_idle;
+  assign pipe_idle = (&lane_idle) & lookup_idle;
 
   residue_check #(
     .LANES (LANES)

@@ -14,6 +14,7 @@ module proj_lane #(
   input  logic                                in_valid,
   output logic                                in_ready,
   input  bev_pkg::point_t                     in_point,
+  output logic                                idle,
   output logic                                out_valid,
   input  logic                                out_ready,
   output bev_pkg::sample_t                    out_sample,
@@ -63,6 +64,9 @@ module proj_lane #(
   logic [STAGES-1:0]    stage_source;
   logic [STAGES-1:0]    stage_clk;
   logic                 recip_valid;
+  logic                 recip_idle;
+  logic                 head_valid;
+  logic                 spare_valid;
 
   assign in_ready = run;
 
@@ -85,6 +89,9 @@ module proj_lane #(
       .gated_clk   (stage_clk[stage])
     );
   end
+
+  // The spare entry fills only while the head entry is full.
+  assign idle = (stage_valid == '0) && recip_idle && !head_valid;
 
   // --------------------------------------------------------------------------
   // Self-test
@@ -296,6 +303,7 @@ module proj_lane #(
     .in_valid     (stage_valid[5]),
     .in_divisor   (p5_divisor),
     .in_payload   (p5_payload),
+    .idle         (recip_idle),
     .out_valid    (recip_valid),
     .out_quotient (recip_quotient),
     .out_payload  (recip_payload)
@@ -452,8 +460,6 @@ module proj_lane #(
   logic                 push;
   logic                 pop;
   logic                 head_free;
-  logic                 head_valid;
-  logic                 spare_valid;
   logic                 spare_valid_next;
   sample_t              spare;
 

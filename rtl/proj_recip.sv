@@ -12,6 +12,7 @@ module proj_recip #(
   input  logic                 in_valid,
   input  logic [15:0]          in_divisor,
   input  logic [PAYLOAD_W-1:0] in_payload,
+  output logic                 idle,
   output logic                 out_valid,
   output logic [16:0]          out_quotient,
   output logic [PAYLOAD_W-1:0] out_payload
@@ -71,6 +72,13 @@ module proj_recip #(
       for (int stage = 1; stage < STAGES; stage++) begin
         valid[stage] <= valid[stage-1];
       end
+    end
+  end
+
+  always_comb begin
+    idle = 1'b1;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      idle = idle & !valid[stage];
     end
   end
 
