@@ -23,9 +23,9 @@ module proj_lane #(
 
   import bev_pkg::*;
 
-  localparam int STAGES    = 9;
+  localparam int STAGES    = 7;
   localparam int LABEL_W   = 7;
-  localparam int PAYLOAD_W = 2 * 24 + 4 + 1 + LABEL_W;
+  localparam int PAYLOAD_W = 2 * 24 + 1 + LABEL_W;
   localparam int U_INDEX   = 9;
 
   // Matrix entry of a camera. The active configuration holds still while
@@ -70,8 +70,8 @@ module proj_lane #(
 
   assign in_ready = run;
 
-  // Stage 5 feeds the divider, whose output feeds stage 6
-  assign stage_source = {stage_valid[7:6], recip_valid, stage_valid[4:0], in_valid};
+  // Stage 3 feeds the divider, whose output feeds stage 4
+  assign stage_source = {stage_valid[5:4], recip_valid, stage_valid[2:0], in_valid};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -106,30 +106,43 @@ module proj_lane #(
   end
 
   // --------------------------------------------------------------------------
-  // Input register and matrix select
+  // Matrix select
   // --------------------------------------------------------------------------
 
-  // The label holds camera, context and frame, the leading fields of both
-  // the point and the sample.
-  point_t               p0_point;
-  logic signed [15:0]   p1_entry  [9];
-  logic signed [15:0]   p1_coord  [3];
-  logic [LABEL_W-1:0]   p1_label;
+  // The point goes straight into the matrix select, with no register of its
+  // own. The label holds camera, context and frame, the leading fields of
+  // both the point and the sample.
+  logic signed [15:0]   point_coord [3];
+  logic [1:0]           point_residue [3];
 
-  always_ff @(posedge stage_clk[0]) begin
-    p0_point <= in_point;
+  assign point_coord[0] = in_point.x;
+  assign point_coord[1] = in_point.y;
+  assign point_coord[2] = in_point.z;
+
+  for (genvar coord = 0; coord < 3; coord++) begin : g_coord_residue
+    mod3_residue #(
+      .WIDTH  (16),
+      .SIGNED (1'b1)
+    ) u_residue (
+      .value   (point_coord[coord]),
+      .residue (point_residue[coord])
+    );
   end
 
-  always_ff @(posedge stage_clk[1]) begin
+  logic signed [15:0]   p0_entry         [9];
+  logic signed [15:0]   p0_coord         [3];
+  logic [1:0]           p0_coord_residue [3];
+  logic [LABEL_W-1:0]   p0_label;
+
+  always_ff @(posedge stage_clk[0]) begin
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < 3; column++) begin
-        p1_entry[3*row+column] <= camera_matrix(p0_point.camera, 4 * row + column);
+        p0_entry[3*row+column] <= camera_matrix(in_point.camera, 4 * row + column);
       end
     end
-    p1_coord[0] <= p0_point.x;
-    p1_coord[1] <= p0_point.y;
-    p1_coord[2] <= p0_point.z;
-    p1_label    <= p0_point[$bits(point_t)-1 -: LABEL_W];
+    p0_coord         <= point_coord;
+    p0_coord_residue <= point_residue;
+    p0_label         <= in_point[$bits(point_t)-1 -: LABEL_W];
   end
 
   // --------------------------------------------------------------------------
@@ -140,83 +153,55 @@ module proj_lane #(
   // low and high bytes give two partial products, which the next stage
   // adds. Product index 3r + j is M[r][j] * p[j].
   logic [1:0]           entry_residue [9];
-  logic [1:0]           coord_residue [3];
-
-  for (genvar coord = 0; coord < 3; coord++) begin : g_coord_residue
-    mod3_residue #(
-      .WIDTH  (16),
-      .SIGNED (1'b1)
-    ) u_residue (
-      .value   (p1_coord[coord]),
-      .residue (coord_residue[coord])
-    );
-  end
 
   for (genvar index = 0; index < 9; index++) begin : g_entry_residue
     mod3_residue #(
       .WIDTH  (16),
       .SIGNED (1'b1)
     ) u_residue (
-      .value   (p1_entry[index]),
+      .value   (p0_entry[index]),
       .residue (entry_residue[index])
     );
   end
 
-  logic signed [23:0]   p2_low       [9];
-  logic signed [23:0]   p2_high      [9];
-  logic [1:0]           p2_predicted [9];
-  logic [LABEL_W-1:0]   p2_label;
+  logic signed [23:0]   p1_low       [9];
+  logic signed [23:0]   p1_high      [9];
+  logic [1:0]           p1_predicted [9];
+  logic [LABEL_W-1:0]   p1_label;
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < 3; column++) begin
         logic signed [15:0] entry;
         logic signed [15:0] coord;
 
-        entry = p1_entry[3*row+column];
-        coord = p1_coord[column];
-        p2_low[3*row+column]       <= entry * $signed({1'b0, coord[7:0]});
-        p2_high[3*row+column]      <= entry * $signed(coord[15:8]);
-        p2_predicted[3*row+column] <= multiply_mod3(entry_residue[3*row+column], coord_residue[column]);
+        entry = p0_entry[3*row+column];
+        coord = p0_coord[column];
+        p1_low[3*row+column]       <= entry * $signed({1'b0, coord[7:0]});
+        p1_high[3*row+column]      <= entry * $signed(coord[15:8]);
+        p1_predicted[3*row+column] <= multiply_mod3(entry_residue[3*row+column], p0_coord_residue[column]);
       end
     end
-    p2_label <= p1_label;
+    p1_label <= p0_label;
   end
 
-  logic signed [31:0]   p3_product   [9];
-  logic [1:0]           p3_predicted [9];
-  logic [15:0]          p3_offset    [3];
-  logic [LABEL_W-1:0]   p3_label;
+  logic signed [31:0]   p2_product   [9];
+  logic [1:0]           p2_predicted [9];
+  logic [15:0]          p2_offset    [3];
+  logic [LABEL_W-1:0]   p2_label;
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int index = 0; index < 9; index++) begin
       logic signed [31:0] product;
 
-      product           = $signed({p2_high[index], 8'd0}) + 32'(p2_low[index]);
-      p3_product[index] <= product ^ 32'(inject[index]);
+      product           = $signed({p1_high[index], 8'd0}) + 32'(p1_low[index]);
+      p2_product[index] <= product ^ 32'(inject[index]);
     end
     for (int row = 0; row < 3; row++) begin
-      p3_offset[row] <= camera_matrix(p2_label[LABEL_W-1 -: 3], 4 * row + 3);
+      p2_offset[row] <= camera_matrix(p1_label[LABEL_W-1 -: 3], 4 * row + 3);
     end
-    p3_predicted <= p2_predicted;
-    p3_label     <= p2_label;
-  end
-
-  // --------------------------------------------------------------------------
-  // Matrix sums
-  // --------------------------------------------------------------------------
-
-  logic signed [23:0]   p4_a [3];
-  logic [LABEL_W-1:0]   p4_label;
-
-  always_ff @(posedge stage_clk[4]) begin
-    for (int row = 0; row < 3; row++) begin
-      logic signed [33:0] sum;
-
-      sum = 34'(p3_product[3*row]) + 34'(p3_product[3*row+1]) + 34'(p3_product[3*row+2]) + 34'($signed({p3_offset[row], 12'd0}));
-      p4_a[row] <= 24'(sum >>> 10);
-    end
-    p4_label <= p3_label;
+    p2_predicted <= p1_predicted;
+    p2_label     <= p1_label;
   end
 
   // Residue checks of the matrix products
@@ -227,9 +212,9 @@ module proj_lane #(
     mod3_check #(
       .WIDTH (32)
     ) u_check (
-      .valid     (stage_valid[3]),
-      .predicted (p3_predicted[index]),
-      .product   (p3_product[index]),
+      .valid     (stage_valid[2]),
+      .predicted (p2_predicted[index]),
+      .product   (p2_product[index]),
       .rails     (matrix_rails_next[index])
     );
   end
@@ -243,53 +228,35 @@ module proj_lane #(
   end
 
   // --------------------------------------------------------------------------
-  // Depth test and normalization
+  // Matrix sums
+  // --------------------------------------------------------------------------
+
+  logic signed [23:0]   p3_a [3];
+  logic [LABEL_W-1:0]   p3_label;
+
+  always_ff @(posedge stage_clk[3]) begin
+    for (int row = 0; row < 3; row++) begin
+      logic signed [33:0] sum;
+
+      sum = 34'(p2_product[3*row]) + 34'(p2_product[3*row+1]) + 34'(p2_product[3*row+2]) + 34'($signed({p2_offset[row], 12'd0}));
+      p3_a[row] <= 24'(sum >>> 10);
+    end
+    p3_label <= p2_label;
+  end
+
+  // --------------------------------------------------------------------------
+  // Depth test and reciprocal
   // --------------------------------------------------------------------------
 
   logic [15:0]          depth;
   logic [15:0]          depth_least;
   logic                 depth_ok;
-  logic [15:0]          normalized;
-  logic [3:0]           lead_shift;
 
-  assign depth       = p4_a[2][15:0];
+  assign depth       = p3_a[2][15:0];
   assign depth_least = (cfg.depth_min == 16'd0) ? 16'd1 : cfg.depth_min;
-  assign depth_ok    = (p4_a[2][23:16] == 8'd0) && (depth >= depth_least) && (depth <= cfg.depth_max);
+  assign depth_ok    = (p3_a[2][23:16] == 8'd0) && (depth >= depth_least) && (depth <= cfg.depth_max);
 
-  // m = w << (15 - n), with n = floor(log2 w) = 15 - lead_shift
-  always_comb begin
-    normalized = depth;
-    lead_shift = 4'd0;
-    if (normalized[15:8] == 8'd0) begin
-      normalized    = normalized << 8;
-      lead_shift[3] = 1'b1;
-    end
-    if (normalized[15:12] == 4'd0) begin
-      normalized    = normalized << 4;
-      lead_shift[2] = 1'b1;
-    end
-    if (normalized[15:14] == 2'd0) begin
-      normalized    = normalized << 2;
-      lead_shift[1] = 1'b1;
-    end
-    if (!normalized[15]) begin
-      normalized    = normalized << 1;
-      lead_shift[0] = 1'b1;
-    end
-  end
-
-  logic [15:0]          p5_divisor;
-  logic [PAYLOAD_W-1:0] p5_payload;
-
-  always_ff @(posedge stage_clk[5]) begin
-    p5_divisor <= normalized;
-    p5_payload <= {p4_a[0], p4_a[1], ~lead_shift, depth_ok, p4_label};
-  end
-
-  // --------------------------------------------------------------------------
-  // Depth reciprocal
-  // --------------------------------------------------------------------------
-
+  logic [3:0]           recip_exponent;
   logic [16:0]          recip_quotient;
   logic [PAYLOAD_W-1:0] recip_payload;
 
@@ -300,11 +267,12 @@ module proj_lane #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .advance      (run),
-    .in_valid     (stage_valid[5]),
-    .in_divisor   (p5_divisor),
-    .in_payload   (p5_payload),
+    .in_valid     (stage_valid[3]),
+    .in_depth     (depth),
+    .in_payload   ({p3_a[0], p3_a[1], depth_ok, p3_label}),
     .idle         (recip_idle),
     .out_valid    (recip_valid),
+    .out_exponent (recip_exponent),
     .out_quotient (recip_quotient),
     .out_payload  (recip_payload)
   );
@@ -313,16 +281,18 @@ module proj_lane #(
   // Image coordinate products
   // --------------------------------------------------------------------------
 
-  // U = a0 * rcp and V = a1 * rcp, split on the reciprocal's low byte and
-  // high nine bits.
+  // U = a0 * rcp and V = a1 * rcp, split on the reciprocal's bits 16 to 9
+  // and 8 to 1. Bit 0 is decided late in the cycle, so it only selects a
+  // third row, a0 or a1, which the next stage adds. The reciprocal's
+  // residue is likewise taken from bits 16 to 1 first.
   logic signed [23:0]   recip_a [2];
-  logic [3:0]           recip_exponent;
   logic                 recip_depth_ok;
   logic [LABEL_W-1:0]   recip_label;
   logic [1:0]           a_residue [2];
+  logic [1:0]           quotient_high_residue;
   logic [1:0]           rcp_residue;
 
-  assign {recip_a[0], recip_a[1], recip_exponent, recip_depth_ok, recip_label} = recip_payload;
+  assign {recip_a[0], recip_a[1], recip_depth_ok, recip_label} = recip_payload;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_a_residue
     mod3_residue #(
@@ -335,48 +305,58 @@ module proj_lane #(
   end
 
   mod3_residue #(
-    .WIDTH  (17),
+    .WIDTH  (16),
+    .SIGNED (1'b0)
+  ) u_quotient_high_residue (
+    .value   (recip_quotient[16:1]),
+    .residue (quotient_high_residue)
+  );
+
+  mod3_residue #(
+    .WIDTH  (3),
     .SIGNED (1'b0)
   ) u_rcp_residue (
-    .value   (recip_quotient),
+    .value   ({quotient_high_residue, recip_quotient[0]}),
     .residue (rcp_residue)
   );
 
-  logic signed [31:0]   p6_low       [2];
-  logic signed [32:0]   p6_high      [2];
-  logic [1:0]           p6_predicted [2];
-  logic [3:0]           p6_exponent;
-  logic                 p6_depth_ok;
-  logic [LABEL_W-1:0]   p6_label;
+  logic signed [31:0]   p4_high      [2];
+  logic signed [31:0]   p4_low       [2];
+  logic signed [23:0]   p4_row       [2];
+  logic [1:0]           p4_predicted [2];
+  logic [3:0]           p4_exponent;
+  logic                 p4_depth_ok;
+  logic [LABEL_W-1:0]   p4_label;
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge stage_clk[4]) begin
     for (int axis = 0; axis < 2; axis++) begin
-      p6_low[axis]       <= recip_a[axis] * $signed({1'b0, recip_quotient[7:0]});
-      p6_high[axis]      <= recip_a[axis] * $signed({1'b0, recip_quotient[16:8]});
-      p6_predicted[axis] <= multiply_mod3(a_residue[axis], rcp_residue);
+      p4_high[axis]      <= recip_a[axis] * $signed({1'b0, recip_quotient[16:9]});
+      p4_low[axis]       <= recip_a[axis] * $signed({1'b0, recip_quotient[8:1]});
+      p4_row[axis]       <= recip_quotient[0] ? recip_a[axis] : 24'sd0;
+      p4_predicted[axis] <= multiply_mod3(a_residue[axis], rcp_residue);
     end
-    p6_exponent    <= recip_exponent;
-    p6_depth_ok <= recip_depth_ok;
-    p6_label    <= recip_label;
+    p4_exponent <= recip_exponent;
+    p4_depth_ok <= recip_depth_ok;
+    p4_label    <= recip_label;
   end
 
-  logic signed [40:0]   p7_product   [2];
-  logic [1:0]           p7_predicted [2];
-  logic [3:0]           p7_exponent;
-  logic                 p7_depth_ok;
-  logic [LABEL_W-1:0]   p7_label;
+  logic signed [40:0]   p5_product   [2];
+  logic [1:0]           p5_predicted [2];
+  logic [3:0]           p5_exponent;
+  logic                 p5_depth_ok;
+  logic [LABEL_W-1:0]   p5_label;
 
-  always_ff @(posedge stage_clk[7]) begin
+  always_ff @(posedge stage_clk[5]) begin
     for (int axis = 0; axis < 2; axis++) begin
       logic signed [40:0] product;
 
-      product          = $signed({p6_high[axis], 8'd0}) + 41'(p6_low[axis]);
-      p7_product[axis] <= product ^ 41'(inject[U_INDEX+axis]);
+      product          = 41'($signed({p4_high[axis], 9'd0})) + 41'($signed({p4_low[axis], 1'b0})) + 41'(p4_row[axis]);
+      p5_product[axis] <= product ^ 41'(inject[U_INDEX+axis]);
     end
-    p7_predicted  <= p6_predicted;
-    p7_exponent      <= p6_exponent;
-    p7_depth_ok   <= p6_depth_ok;
-    p7_label      <= p6_label;
+    p5_predicted <= p4_predicted;
+    p5_exponent  <= p4_exponent;
+    p5_depth_ok  <= p4_depth_ok;
+    p5_label     <= p4_label;
   end
 
   // Residue checks of U and V
@@ -387,9 +367,9 @@ module proj_lane #(
     mod3_check #(
       .WIDTH (41)
     ) u_check (
-      .valid     (stage_valid[7]),
-      .predicted (p7_predicted[axis]),
-      .product   (p7_product[axis]),
+      .valid     (stage_valid[5]),
+      .predicted (p5_predicted[axis]),
+      .product   (p5_product[axis]),
       .rails     (image_rails_next[axis])
     );
   end
@@ -411,28 +391,28 @@ module proj_lane #(
   // u = U >>> (10 + n) passes when it lies below 2^17 and u >> 6 is below
   // image_width - 1, which is the same as u < (image_width - 1) * 64.
   logic [10:0]          image_limit [2];
-  logic [16:0]          p8_coord    [2];
-  logic                 p8_inside;
-  logic [LABEL_W-1:0]   p8_label;
+  logic [16:0]          p6_coord    [2];
+  logic                 p6_inside;
+  logic [LABEL_W-1:0]   p6_label;
 
   assign image_limit[0] = cfg.image_width - 11'd1;
   assign image_limit[1] = cfg.image_height - 11'd1;
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge stage_clk[6]) begin
     logic passes;
 
-    passes = p7_depth_ok;
+    passes = p5_depth_ok;
     for (int axis = 0; axis < 2; axis++) begin
       logic signed [30:0] scaled;
 
-      scaled = 31'(p7_product[axis] >>> 10) >>> p7_exponent;
+      scaled = 31'(p5_product[axis] >>> 10) >>> p5_exponent;
       if (scaled[30:17] != 14'd0 || scaled[16:6] >= image_limit[axis]) begin
         passes = 1'b0;
       end
-      p8_coord[axis] <= scaled[16:0];
+      p6_coord[axis] <= scaled[16:0];
     end
-    p8_inside <= passes;
-    p8_label  <= p7_label;
+    p6_inside <= passes;
+    p6_label  <= p5_label;
   end
 
   // --------------------------------------------------------------------------
@@ -445,13 +425,13 @@ module proj_lane #(
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_tile
     proj_tile_index u_tile (
-      .coordinate (p8_coord[axis][16:6]),
+      .coordinate (p6_coord[axis][16:6]),
       .tile       (tile[axis]),
       .pixel      (pixel[axis])
     );
   end
 
-  assign result = {p8_label, p8_inside, tile[0], tile[1], pixel[0], pixel[1], p8_coord[0][5:0], p8_coord[1][5:0]};
+  assign result = {p6_label, p6_inside, tile[0], tile[1], pixel[0], pixel[1], p6_coord[0][5:0], p6_coord[1][5:0]};
 
   // --------------------------------------------------------------------------
   // Output buffer
@@ -463,7 +443,7 @@ module proj_lane #(
   logic                 spare_valid_next;
   sample_t              spare;
 
-  assign push = run && stage_valid[8];
+  assign push = run && stage_valid[STAGES-1];
   assign pop  = head_valid && out_ready;
 
   assign head_free = !head_valid || pop;
