@@ -42,9 +42,12 @@ if {[lindex $signal_layers 1] eq "M7"} {
   set_global_routing_layer_adjustment M7 0.05
 }
 tee -variable route_log -quiet \
-  [list global_route -allow_congestion -congestion_report_file $reports/congestion.rpt]
-set overflow 0
-regexp {exceed the adjusted capacity by (\d+) tracks} $route_log -> overflow
+  [list global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt]
+# The overflow is the total congestion of the router's final report. A log
+# without that line stops the stage rather than reading as no overflow.
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  error "report.tcl: no final congestion total in the global route's log"
+}
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/routed_setup.rpt
@@ -94,7 +97,7 @@ foreach {label value} [list \
     "on global routes (ps)"     [format "%.1f, %s" $routed_worst [verdict $routed_worst]] \
     "negative there (ps)"       [format %.1f $routed_total] \
     "setup floor (ps)"          [format %.1f $floor] \
-    "route overflow (tracks)"   $overflow \
+    "route overflow (congestion)" $overflow \
     "cells"                     [dict get $counts cells] \
     "scan flops"                [dict get $counts scan] \
     "clock gates"               [dict get $counts gates] \
