@@ -2,3 +2,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 bank_place_01,bev_bank,placed,49.7,0,,0,,1985.8,55.65
 bank_place_02,bev_bank,placed,21.3,0,,0,,1919.9,55.28
 top_place_01,bev_gather,placed,-118.2,-2856.3,,292,,11686.8,54.60
+bank_place_03,bev_bank,placed,43.2,0,,0,,1920.4,55.53
+top_place_02,bev_gather,placed,-24.2,-150.7,,183,,11807.5,54.75
