@@ -51,6 +51,16 @@ module proj_lane #(
     return 2'd2;
   endfunction
 
+  // Three words to a sum and a carry word of the same total, modulo 2^34
+  function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    logic [33:0] sum;
+    logic [33:0] carry;
+
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Flow control
   // --------------------------------------------------------------------------
@@ -185,9 +195,16 @@ module proj_lane #(
     p1_label <= p0_label;
   end
 
+  // The full products are formed for their residue checks alone. Each row
+  // sum is taken from the six partial products and the offset directly, in
+  // carry-save form, so that the next stage adds two words. Of the low ten
+  // bits, which a[r] drops, only their carry is kept. Bit 0 of a product is
+  // bit 0 of its low part, so the self-test inverts it there as well.
   logic signed [31:0]   p2_product   [9];
   logic [1:0]           p2_predicted [9];
-  logic [15:0]          p2_offset    [3];
+  logic [23:0]          p2_sum       [3];
+  logic [23:0]          p2_carry     [3];
+  logic                 p2_low_carry [3];
   logic [LABEL_W-1:0]   p2_label;
 
   always_ff @(posedge stage_clk[2]) begin
@@ -198,7 +215,25 @@ module proj_lane #(
       p2_product[index] <= product ^ 32'(inject[index]);
     end
     for (int row = 0; row < 3; row++) begin
-      p2_offset[row] <= camera_matrix(p1_label[LABEL_W-1 -: 3], 4 * row + 3);
+      logic [33:0] term [7];
+      logic [33:0] sum;
+      logic [33:0] carry;
+
+      for (int column = 0; column < 3; column++) begin
+        term[2*column]   = 34'($signed(p1_low[3*row+column] ^ 24'(inject[3*row+column])));
+        term[2*column+1] = 34'($signed({p1_high[3*row+column], 8'd0}));
+      end
+      term[6] = 34'($signed({camera_matrix(p1_label[LABEL_W-1 -: 3], 4 * row + 3), 12'd0}));
+
+      {term[0], term[1]} = compress(term[0], term[1], term[2]);
+      {term[2], term[3]} = compress(term[3], term[4], term[5]);
+      {term[0], term[1]} = compress(term[0], term[1], term[2]);
+      {term[2], term[4]} = compress(term[3], term[6], term[0]);
+      {sum, carry}       = compress(term[1], term[2], term[4]);
+
+      p2_sum[row]       <= sum[33:10];
+      p2_carry[row]     <= carry[33:10];
+      p2_low_carry[row] <= 11'(sum[9:0]) + 11'(carry[9:0]) >= 11'd1024;
     end
     p2_predicted <= p1_predicted;
     p2_label     <= p1_label;
@@ -236,10 +271,7 @@ module proj_lane #(
 
   always_ff @(posedge stage_clk[3]) begin
     for (int row = 0; row < 3; row++) begin
-      logic signed [33:0] sum;
-
-      sum = 34'(p2_product[3*row]) + 34'(p2_product[3*row+1]) + 34'(p2_product[3*row+2]) + 34'($signed({p2_offset[row], 12'd0}));
-      p3_a[row] <= 24'(sum >>> 10);
+      p3_a[row] <= p2_sum[row] + p2_carry[row] + 24'(p2_low_carry[row]);
     end
     p3_label <= p2_label;
   end
