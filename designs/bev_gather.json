@@ -21,7 +21,6 @@
     "rtl/reset_sync.sv",
     "rtl/residue_check.sv",
     "rtl/sync_cell.sv",
-    "rtl/tile_cache.sv",
     "rtl/tile_dir.sv",
     "rtl/two_rail_checker.sv",
     "rtl/xbar.sv"
