@@ -67,6 +67,10 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$box_options $::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# The constraints derate late paths by 5%, which the layout estimate leaves
+# out unless told; without it, area recovery slowed paths to 45 ps short.
+set_layout_estimate -figures {derate 0.05}
+
 # Instances kept in the form of their RTL, such as the reset synchronizers,
 # whose bypass must stay a mux ahead of the logic it feeds.
 foreach instance $::env(SYNTH_KEEP_INSTANCES) {

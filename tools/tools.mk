@@ -5,6 +5,9 @@
 # The layout flow's scripts take OpenROAD's commands, which laypnr runs.
 PNR           := laypnr
 
+# Tool settings that the layout stages source at named points
+FLOW_HOOKS    := tools/hooks
+
 SDC_HELPER_DIR := /opt/signoff
 LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 
