@@ -152,6 +152,19 @@ proc read_netlist {} {
   read_timing
 }
 
+# A hook holds settings of one tool at a named point of a stage. The folder
+# comes from the make include of the tools, and a point without a file
+# sources nothing.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
+
 proc open_stage {stage} {
   global build_dir
   read_db $build_dir/$stage.odb

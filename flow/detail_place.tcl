@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # reaches every scan flop, so it gets its buffer tree here.
 buffer_ports
 repair_design
+run_hook repair_setup
 repair_timing -setup
 
 detailed_placement

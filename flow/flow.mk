@@ -23,7 +23,7 @@ FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
 
 # $(1) level, $(2) build folder, $(3) netlist, $(4) SDC, $(5) extra inputs
 define flow_env
-FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) \
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(FLOW_HOOKS) \
 PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
 FLOW_BANK_LIB=$(BANK_FLOW)/bev_bank.lib FLOW_BANK_SUMMARY=$(BANK_FLOW)/reports/placed_summary.txt
 endef
@@ -77,7 +77,7 @@ $(2)/7_global_place.odb: $(2)/6_scan_swap.odb flow/global_place.tcl
 $(2)/8_scan_stitch.odb: $(2)/7_global_place.odb flow/scan_stitch.tcl
 	$$(call run_stage,$(1),$(2),8_scan_stitch,flow/scan_stitch.tcl)
 
-$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl
+$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl)
 	$$(call run_stage,$(1),$(2),9_detail_place,flow/detail_place.tcl)
 
 $(2)/placed.def: $(2)/9_detail_place.odb flow/report.tcl
