@@ -31,7 +31,14 @@ alone and before any repair.
    synth_bank_01   bev_bank    11,507    8,815   2,692   23.4    1,583   +3          -32.5
    synth_top_01    bev_gather  66,740    58,042  8,698   13.0    14,346  -9          -87.4
    synth_top_02    bev_gather  64,001    57,652  6,349   9.9     14,330  0           -284.0
+   synth_bank_02   bev_bank    11,893    8,922   2,971   25.0    1,583   -2          not read
+   synth_top_03    bev_gather  69,668    61,872  7,796   11.2    14,749  -31         not read
    ==============  ==========  ========  ======  ======  ======  ======  ==========  ===========
+
+synth_bank_02 and synth_top_03 time the constraints' 5% late derate, which
+the earlier runs left out, and synth_top_03 holds the rebalanced lane
+(Top placement 03). Their estimated slack is the tool's closing estimate;
+the ideal-clock slack was not read for them.
 
 Both netlists were proved equal to the RTL, and the bank's again after the
 scan stitch that follows global placement. The bank holds 3 clock gates and
