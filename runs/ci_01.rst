@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. ci_01.rst: CI from a clean checkout
+.. ===========================================================================
+
+=================================
+CI 01: clean checkout, empty HOME
+=================================
+
+``.ci/run`` ran on a clean clone of commit 6f4aec2 with an empty HOME and
+``CI=true``. It passed every check in 755 s:
+
+.. code-block:: text
+
+   ci took 755 s
+   20 passed, 0 failed
+
+Its placements repeated Bank placement 04 and Top placement 03 to the last
+figure (bank +37.2 ps, top -4.1 ps with an overflow of 263), since every
+stage runs at a fixed thread count.
+
+The mutant runs on this RTL, which holds the rebalanced lane, give the
+following figures.
+
+.. table:: Mutants in CI 01
+
+   ==========  ==============  ==============  ==================================
+   Level       All modules     Control logic   Survivor
+   ==========  ==============  ==============  ==================================
+   bev_gather  30 of 30        19 of 20        ``u_tile_dir.commit_valid[0]``
+                                               stuck at 1 in the commit stage
+   bev_bank    29 of 30        20 of 20        the footprint register's clock-gate
+                                               enable stuck at 1
+   ==========  ==============  ==============  ==================================
+
+Both survivors still need a better test. The run needs the project's
+shared lock beside the checkout for the lock check, which a clone under
+another folder lacks, so that check reported itself not applicable here.
