@@ -32,6 +32,6 @@ following figures.
                                                enable stuck at 1
    ==========  ==============  ==============  ==================================
 
-Both survivors still need a better test. The run needs the project's
-shared lock beside the checkout for the lock check, which a clone under
-another folder lacks, so that check reported itself not applicable here.
+Both survivors still need a better test. The lock check found no locked
+copy of the limits beside this clone and reported itself not applicable,
+so it was not judged in this run.
