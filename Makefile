@@ -7,7 +7,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 8
 
 .DEFAULT_GOAL := synth
-.PHONY: FORCE synth synth-bank synth-top eqcheck-bank eqcheck-top eqcheck-bank-placed \
+.PHONY: FORCE synth synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
         cell-mix-fault bank-stitched model-test bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
@@ -129,11 +129,11 @@ cell-mix-fault:
 # Equivalence against the RTL
 # ----------------------------------------------------------------------------
 
-eqcheck-bank: $(BANK_SYNTH)/bev_bank.v
-	$(call prove,build/bev_bank/eqcheck/synth,bev_bank,$(BANK_SYNTH)/reference.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,$(BANK_SYNTH)/stages,)
+equiv-bank: $(BANK_SYNTH)/bev_bank.v
+	$(call prove,build/bev_bank/equiv/synth,bev_bank,$(BANK_SYNTH)/reference.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,$(BANK_SYNTH)/stages,)
 
-eqcheck-top: $(TOP_SYNTH)/bev_gather.v
-	$(call prove,build/bev_gather/eqcheck/synth,bev_gather,$(TOP_SYNTH)/reference.v,$<,core_clk ring_clk,$(TOP_MACRO_LIBS),scan_en 0,$(TOP_SYNTH)/stages,)
+equiv-top: $(TOP_SYNTH)/bev_gather.v
+	$(call prove,build/bev_gather/equiv/synth,bev_gather,$(TOP_SYNTH)/reference.v,$<,core_clk ring_clk,$(TOP_MACRO_LIBS),scan_en 0,$(TOP_SYNTH)/stages,)
 
 # CI places the bank through global placement and the scan stitch that
 # follows it, so that every scan input has a source. The scan outputs are
@@ -143,13 +143,13 @@ BANK_PLACED := $(BANK_FLOW)/8_scan_stitch
 $(BANK_PLACED).v $(BANK_PLACED).def: $(BANK_PLACED).odb
 	$(call export_views,$<,$(BANK_PLACED).v,$(BANK_PLACED).def)
 
-build/bev_bank/eqcheck/reference_scan.v: $(BANK_SYNTH)/inputs.sha
+build/bev_bank/equiv/reference_scan.v: $(BANK_SYNTH)/inputs.sha
 	$(call write_reference,bev_bank,$@,$(BANK_RTL),$(BANK_RAM_LIB),,scan_out)
 
 bank-stitched: $(BANK_PLACED).def
 
-eqcheck-bank-placed: $(BANK_PLACED).v build/bev_bank/eqcheck/reference_scan.v
-	$(call prove,build/bev_bank/eqcheck/placed,bev_bank,build/bev_bank/eqcheck/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
+equiv-bank-placed: $(BANK_PLACED).v build/bev_bank/equiv/reference_scan.v
+	$(call prove,build/bev_bank/equiv/placed,bev_bank,build/bev_bank/equiv/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
 
 # ----------------------------------------------------------------------------
 # Signoff
@@ -187,8 +187,8 @@ model-test:
 
 # The bank is placed ahead of the top's synthesis, which then reads its view.
 CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stitched \
-             eqcheck-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
-             synth-top eqcheck-top floorplan-check-top early-top \
+             equiv-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
+             synth-top equiv-top floorplan-check-top early-top \
              scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
              reset-x-check-fault
 
