@@ -14,7 +14,9 @@ CI 01: clean checkout, empty HOME
    ci took 755 s
    20 passed, 0 failed
 
-Its placements repeated Bank placement 04 and Top placement 03 to the last
+After the equivalence targets were renamed, it passed again on commit
+6c2775d, in 1142 s on a busier machine, with the same figures. Its
+placements repeated Bank placement 04 and Top placement 03 to the last
 figure (bank +37.2 ps, top -4.1 ps with an overflow of 263), since every
 stage runs at a fixed thread count.
 
