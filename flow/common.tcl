@@ -40,19 +40,50 @@ proc read_views {} {
   }
 }
 
-# Slow corner only: the placed report is read at SS, 0.63 V, 100 C.
-foreach tag $vt_tags {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${tag}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}VT_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${tag}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}VT_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
+# Corners
+#
+# The placement stages time the slow corner alone (SS, 0.63 V, 100 C). From
+# the clock tree on, a session loads the slow and fast corners, so that
+# setup is repaired at one and hold at the other. A timing view is written
+# in a session of one corner, since with several loaded every view takes
+# the slow corner's clock-to-output.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+} else {
+  set corners slow
 }
-foreach master $ram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+set corner_codes {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-if {$level eq "bev_gather"} {
-  read_liberty $::env(FLOW_BANK_LIB)
+
+proc bank_view {corner} {
+  global corners
+  if {[llength $corners] == 1 && $corner eq "slow" && ![info exists ::env(FLOW_BANK_VIEWS)]} {
+    return $::env(FLOW_BANK_LIB)
+  }
+  return $::env(FLOW_BANK_VIEWS)/bev_bank_$corner.lib
+}
+
+foreach corner $corners {
+  set code [dict get $corner_codes $corner]
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner $corner]
+  }
+  foreach tag $vt_tags {
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_AO_${tag}VT_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}VT_${code}_nldm_220122.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_OA_${tag}VT_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}VT_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${code}_nldm_220123.lib
+  }
+  foreach master $ram_masters {
+    read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+  }
+  if {$level eq "bev_gather"} {
+    read_liberty {*}$scope [bank_view $corner]
+  }
 }
 
 # ----------------------------------------------------------------------------

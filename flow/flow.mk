@@ -15,7 +15,12 @@ TOP_SDC       ?= constraints/bev_gather.sdc
 BANK_FLOW     := build/bev_bank/flow
 TOP_FLOW      := build/bev_gather/flow
 FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
-                 7_global_place 8_scan_stitch 9_detail_place
+                 7_global_place 8_scan_stitch 9_detail_place 10_cts 11_global_route \
+                 12_detail_route 13_finish
+
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one.
+ROUTE_CORNERS := slow fast
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -28,11 +33,12 @@ PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
 FLOW_BANK_LIB=$(BANK_FLOW)/bev_bank.lib FLOW_BANK_SUMMARY=$(BANK_FLOW)/reports/placed_summary.txt
 endef
 
-# $(1) level, $(2) build folder, $(3) stage, $(4) script
+# $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) corners
 define run_stage
 	@mkdir -p $(2)/logs
 	@echo "== $(1) $(3)"
 	$(call flow_env,$(1),$(2),$($(1)_NETLIST),$($(1)_SDC)) \
+	  $(if $(5),FLOW_CORNERS="$(5)" FLOW_BANK_VIEWS=$(BANK_FLOW)) \
 	  $(PNR) -exit -threads $(PNR_THREADS) $(4) > $(2)/logs/$(3).log 2>&1 \
 	  || (tail -40 $(2)/logs/$(3).log; false)
 endef
@@ -82,7 +88,37 @@ $(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl $(wildcard
 
 $(2)/placed.def: $(2)/9_detail_place.odb flow/report.tcl
 	$$(call run_stage,$(1),$(2),10_report,flow/report.tcl)
+
+$(2)/10_cts.odb: $(2)/9_detail_place.odb flow/clock_tree.tcl
+	$$(call run_stage,$(1),$(2),10_cts,flow/clock_tree.tcl,$(ROUTE_CORNERS))
+
+$(2)/11_global_route.odb: $(2)/10_cts.odb flow/global_route.tcl
+	$$(call run_stage,$(1),$(2),11_global_route,flow/global_route.tcl,$(ROUTE_CORNERS))
+
+$(2)/12_detail_route.odb: $(2)/11_global_route.odb flow/detail_route.tcl
+	$$(call run_stage,$(1),$(2),12_detail_route,flow/detail_route.tcl,$(ROUTE_CORNERS))
+
+$(2)/13_finish.odb: $(2)/12_detail_route.odb flow/finish.tcl $(wildcard $(FLOW_HOOKS)/routed_repair.tcl)
+	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/13_finish.odb
+
+$(2)/final.gds: $(2)/final.def flow/gds_merge.py
+	MERGE_TOP=$(1) MERGE_DEF=$(2)/final.def MERGE_OUT=$$@ \
+	MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt MERGE_ALLOW_EMPTY='fake.*' \
+	MERGE_LEFS="$$(KIT_LEFS) $$($(1)_MACRO_LEFS)" MERGE_GDS="$$(KIT_GDS) $$($(1)_MACRO_GDS)" \
+	  $$(PYTHON_EXE) flow/gds_merge.py > $(2)/logs/14_gds.log 2>&1 || (tail -20 $(2)/logs/14_gds.log; false)
+	@tail -1 $(2)/logs/14_gds.log
 endef
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS  := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= python3
+
+bev_bank_MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+bev_bank_MACRO_GDS    :=
+bev_gather_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_FLOW)/bev_bank.lef
+bev_gather_MACRO_GDS  := $(BANK_FLOW)/final.gds
 
 $(eval $(call level_rules,bev_bank,$(BANK_FLOW)))
 $(eval $(call level_rules,bev_gather,$(TOP_FLOW)))
@@ -93,15 +129,31 @@ $(BANK_FLOW)/bev_bank.lib: $(BANK_FLOW)/placed.def flow/views.tcl
 $(BANK_FLOW)/bev_bank.lef: $(BANK_FLOW)/bev_bank.lib
 $(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
 
+# The routed bank's timing views, one corner a session, and its routed
+# abstract, which must match the placed one that the top was laid out with.
+BANK_VIEWS := $(foreach corner,slow typical fast,$(BANK_FLOW)/bev_bank_$(corner).lib)
+$(BANK_FLOW)/bev_bank_%.lib: $(BANK_FLOW)/13_finish.odb flow/routed_views.tcl
+	$(call run_stage,bev_bank,$(BANK_FLOW),14_views_$*,flow/routed_views.tcl,$*)
+$(BANK_FLOW)/bev_bank_routed.lef: $(BANK_FLOW)/bev_bank_slow.lib
+	@cmp -s $@ $(BANK_FLOW)/bev_bank.lef \
+	  || (echo "the routed bank abstract differs from the placed one"; diff $@ $(BANK_FLOW)/bev_bank.lef | head; false)
+
+# The top's clock tree balances against the routed bank.
+$(TOP_FLOW)/10_cts.odb: $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
+$(TOP_FLOW)/final.gds: $(BANK_FLOW)/final.gds
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: bank-global-place bank-place top-place place floorplan-check floorplan-check-bank \
+.PHONY: bank-global-place bank-place top-place place bank-route top-route route floorplan-check floorplan-check-bank \
         floorplan-check-top floorplan-check-fault layout-pictures
 
 bank-global-place: $(BANK_FLOW)/7_global_place.odb
 bank-place: $(BANK_FLOW)/placed.def $(BANK_FLOW)/bev_bank.lib
+bank-route: $(BANK_FLOW)/final.gds $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
+top-route: $(TOP_FLOW)/final.gds
+route: bank-route top-route
 top-place: $(TOP_FLOW)/placed.def
 place: bank-place top-place
 

@@ -48,6 +48,18 @@ set supply_pin_layer    M6
 set strap_pitch         5.4
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Slew at the slow corner, which leaves the typical corner under the
+# specification's 60 ps at register clock pins. Skew stays inside the 30 ps
+# that port registers may lie from the mean.
+set clock_slew          60
+set clock_skew          30
+set hang_ram_clocks     0
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

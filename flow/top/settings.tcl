@@ -66,6 +66,18 @@ set strap_pitch         5.4
 set mesh_pitch          10.8
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Slew at the slow corner, which leaves the typical corner under the
+# specification's 60 ps at register clock pins. Skew stays inside the 30 ps
+# that port registers may lie from the mean.
+set clock_slew          60
+set clock_skew          30
+set hang_ram_clocks     0
+set hold_margin         5
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

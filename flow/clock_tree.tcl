@@ -1,0 +1,103 @@
+# ============================================================================
+# clock_tree.tcl: clock trees, then setup and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 9_detail_place
+
+set_routing_layers -signal [join $signal_layers -]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# RAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts RAMs on a tree of their own and clocks them well
+# ahead of the registers around them. Their clock pins are taken off before
+# the tree is built and hung on the nearest register leaf after it.
+set ram_clock_pins {}
+foreach master [expr {$hang_ram_clocks ? $ram_masters : {}}] {
+  foreach inst [instances_of $master] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" ||
+          [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend ram_clock_pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "RAM clock pins held off the tree: [llength $ram_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+run_hook clock_tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+  -max_slew $clock_slew -max_skew $clock_skew
+
+# Each RAM clock pin joins the leaf net whose driver lies nearest to it.
+proc leaf_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* $master]} {
+        lappend nets [list $net [$driver getInst]]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+set leaves [leaf_nets]
+if {[llength $ram_clock_pins] > 0 && [llength $leaves] == 0} {
+  error "no register leaf net for the RAM clock pins"
+}
+foreach iterm $ram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [um $best_distance]] um from its driver"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree stands.
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+
+repair_design
+run_hook repair_setup
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+save_stage 10_cts
