@@ -161,10 +161,12 @@ foreach row [$block getRows] {
 puts "Rows removed from the channels: $removed"
 
 # The strips beside the stack, between the die edge, the notch and u_bank3,
-# hold no cells and would draw the upper banks' wires off their M7 tracks,
-# as would the channels' empty M1 to M4. They are closed to routing, and
-# the channels below M5, so that every wire to an upper bank rises over the
-# banks below it and a channel carries only the drops onto pins.
+# hold no cells and would draw the upper banks' wires off their M7 tracks.
+# They are closed to routing, so that every wire to an upper bank rises over
+# the banks below it. The channels stay open on every layer. The closures
+# make them dead ends that only the upper banks' wires enter, and these
+# step sideways there onto registers that lie a few microns off their pins.
+# Closed below M5, a channel had six tracks a gcell row and overflowed.
 proc close_layers {layers x0 y0 x1 y1} {
   foreach layer $layers {
     odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
@@ -178,10 +180,18 @@ set all_layers {M1 M2 M3 M4 M5 M6 M7}
 close_layers $all_layers 0 [um [$lower yMin]] [um [$lower xMin]] $die_height
 close_layers $all_layers [um [$lower xMax]] [um [$east_bank yMin]] [um [$east_bank xMin]] $half_height
 close_layers $all_layers [um [$upper xMax]] $half_height [expr {$die_width / 2}] $die_height
-foreach lower_box [lrange $stack_boxes 0 1] upper_box [lrange $stack_boxes 1 2] {
-  close_layers {M1 M2 M3 M4} [um [$lower_box xMin]] [um [$lower_box yMax]] \
-    [um [$upper_box xMax]] [um [$upper_box yMin]]
-}
+
+# Cells in the pocket east of u_bank2 and below u_bank3 reach the stack's
+# pins only round u_bank2's south-east corner, where the gcell row along the
+# bank's edge has about 15 tracks. Repair put fill buffers and request
+# drivers there and overflowed that corner, so the pocket holds no cells
+# from the foot of the register band up to u_bank3. Its west edge clears
+# the row-end taps.
+lassign $bank_halo halo_x halo_y
+set pocket_west   [expr {[$lower xMax] + [dbu [expr {$halo_x + 0.216}]]}]
+set pocket_bottom [expr {[$lower yMin] - [dbu [expr {$halo_y + $register_band}]]}]
+odb::dbBlockage_create $block $pocket_west $pocket_bottom [$east_bank xMin] [$east_bank yMin]
+
 check_macros
 
 save_stage 3_macros
