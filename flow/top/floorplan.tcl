@@ -172,6 +172,10 @@ puts [format "  %-30s %10.2f %%" "planned utilization" $planned]
 
 initialize_floorplan -site $site_name -die_area $die_polygon -core_area $core_polygon
 source $platform/openRoad/make_tracks.tcl
+
+# make_tracks adds to a layer's grid, so the kit's M5 tracks at 0.012 um go
+# first. Left in, they would lie 4 nm from this level's.
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 make_tracks M5 -x_offset 0.016 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
 # The later stages place pins and macros from these figures.
