@@ -6,3 +6,4 @@ bank_place_03,bev_bank,placed,43.2,0,,0,,1920.4,55.53
 top_place_02,bev_gather,placed,-24.2,-150.7,,183,,11807.5,54.75
 bank_place_04,bev_bank,placed,37.2,0,,0,,1964.3,55.36
 top_place_03,bev_gather,placed,-4.1,-10.0,,263,,12299.8,54.76
+top_place_04,bev_gather,placed,-4.2,-9.9,,18,,12286.1,54.74
