@@ -174,6 +174,23 @@ early-top: $(TOP_FLOW)/placed.def
 
 early: early-bank early-top
 
+# Every level from its RTL to GDS, the signoff command on each, bank first,
+# and the project's own checks of what the command doesn't measure.
+SIGNOFF_CHECKS := flat-timing floorplan-check scan-shift-bank scan-shift-top \
+                  reset-x-check-bank reset-x-check-top
+
+.PHONY: signoff signoff-bank signoff-top
+signoff-bank: bank-route
+	signoff run signoff/bev_bank.toml
+
+signoff-top: top-route
+	signoff run signoff/bev_gather.toml
+
+signoff: signoff-bank signoff-top
+	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; echo "$$failed of the project's own checks failed"; test $$failed -eq 0
+
 # ----------------------------------------------------------------------------
 # Reference model
 # ----------------------------------------------------------------------------

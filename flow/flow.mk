@@ -102,6 +102,9 @@ $(2)/13_finish.odb: $(2)/12_detail_route.odb flow/finish.tcl $(wildcard $(FLOW_H
 	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/13_finish.odb
 
+$(2)/reports/final_summary.txt: $(2)/13_finish.odb flow/final_report.tcl
+	$$(call run_stage,$(1),$(2),15_report,flow/final_report.tcl,$(ROUTE_CORNERS))
+
 $(2)/final.gds: $(2)/final.def flow/gds_merge.py
 	MERGE_TOP=$(1) MERGE_DEF=$(2)/final.def MERGE_OUT=$$@ \
 	MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt MERGE_ALLOW_EMPTY='fake.*' \
@@ -151,8 +154,8 @@ $(TOP_FLOW)/final.gds: $(BANK_FLOW)/final.gds
 
 bank-global-place: $(BANK_FLOW)/7_global_place.odb
 bank-place: $(BANK_FLOW)/placed.def $(BANK_FLOW)/bev_bank.lib
-bank-route: $(BANK_FLOW)/final.gds $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
-top-route: $(TOP_FLOW)/final.gds
+bank-route: $(BANK_FLOW)/final.gds $(BANK_FLOW)/reports/final_summary.txt $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
+top-route: $(TOP_FLOW)/final.gds $(TOP_FLOW)/reports/final_summary.txt
 route: bank-route top-route
 top-place: $(TOP_FLOW)/placed.def
 place: bank-place top-place
@@ -190,3 +193,23 @@ layout-pictures: $(BANK_FLOW)/placed.def $(TOP_FLOW)/placed.def
 	FLOW_LEVEL=bev_gather PICTURE_DEF=$(TOP_FLOW)/placed.def PICTURE_PNG=$(TOP_FLOW)/placed.png \
 	  FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top and its four banks, each bank by its routed netlist and its own
+# parasitics, at the slow and fast corners in sessions of their own.
+STA        ?= sta
+FLAT_OUT   := build/bev_gather/flat
+FLAT_CORNERS := slow fast
+
+.PHONY: flat-timing
+flat-timing: $(TOP_FLOW)/final.spef $(BANK_FLOW)/final.spef
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) \
+	  FLAT_TOP=$(TOP_FLOW) FLAT_BANK=$(BANK_FLOW) \
+	    $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 || status=1; \
+	  grep -h "^flat" $(FLAT_OUT)/$$corner.log || { tail -5 $(FLAT_OUT)/$$corner.log; status=1; }; \
+	done; exit $$status

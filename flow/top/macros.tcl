@@ -28,8 +28,9 @@ proc place_fixed {name x y orient} {
 # ----------------------------------------------------------------------------
 
 # u_bank2 sits on the west strip, u_bank1 and u_bank0 above it across the
-# channels. Each is one M7 track east of the bank below, so that the wires
-# to the upper banks pass between the lower banks' pins.
+# channels. Each is two M5 tracks east of the bank below: its pins stay on
+# the M5 tracks, which the router needs to reach them, and the wires to the
+# upper banks pass between the lower banks' pins.
 set y [expr {$core_margin + $strip}]
 set x $stack_west
 foreach name {u_bank2 u_bank1 u_bank0} {

@@ -27,7 +27,7 @@ set strip_tracks        30.0
 set bank_halo           {1.08 2.16}
 set channel             5.4
 set channel_max         12.0
-set stack_step          0.064
+set stack_step          0.096
 
 # The registers wired straight to one bank's functional pins stay in a
 # band of rows just below the pins that they serve: those of the stacked

@@ -1,0 +1,15 @@
+name,figure,value
+bev_bank,bench_bank_latency_spread,0
+bev_bank,bench_cycles_per_cell,8
+bev_bank,cell_area_um2,2041.03
+bev_bank,core_area_um2,13695.9
+bev_bank,die_area_um2,14206.8
+bev_bank,excepted_endpoints,0
+bev_bank,exceptions,4
+bev_bank,hold_slack_ns,0.012281
+bev_bank,period_ns,0.943
+bev_bank,power_mw,36.0993
+bev_bank,setup_slack_ns,0.02835
+bev_bank,synth_cells,11893
+bev_bank,timed_endpoints,7974
+bev_bank,wire_length_um,118483
