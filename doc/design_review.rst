@@ -57,15 +57,15 @@ The following table lists every finding with its fix.
    R9    A registered ``scan_en`` breaks the bank's    serious   Clock and test ports are not registered;      scan shift simulation of both
          chains                                                  ``scan_en`` gets a buffer tree                levels (bank passed, top on a trial
                                                                                                                netlist only)
-   R10   An east-edge spine cannot carry the upper     serious   Bank pins on the south edge; upper banks      top trial global route (292 tracks
-         banks' buses                                            reached on M7 over the banks below and        over, open); floorplan check of pin
-                                                                 through the channels between them             sides and channels
+   R10   An east-edge spine cannot carry the upper     serious   Bank pins on the south edge; upper banks      top trial global route (18 tracks
+         banks' buses                                            reached on M7 over the banks below and        over), top route 01 (routed, upper
+                                                                 through the channels between them             banks' nets miss slew, open)
    R11   The L-shaped top cannot reach 53%             serious   Outline derived at the smallest size that     floorplan check (utilization),
          utilization with four equal banks                       the rules allow; the shortfall is recorded.   figure in the README
                                                                  The top's logic came out four times the
                                                                  plan's, so the placed top holds 54.6%
    R12   Bank hold budgets taken from the far bank     serious   Each bank port budget is a window: ``-max``   flat timing at the fast corner
-         fail at the near banks                                  from the farthest bank, ``-min`` from the     (not run yet)
+         fail at the near banks                                  from the farthest bank, ``-min`` from the     (top route 01: hold +3.9 ps)
                                                                  nearest
    R13   The tile ports barely fit a 12 um             minor     Height of the west strip derived from the     floorplan check (pin sides); top
          corridor                                                pin and track count                           global route (not run yet)
