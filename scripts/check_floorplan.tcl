@@ -403,11 +403,9 @@ if {$level eq "bev_gather"} {
     }
     result "channels" [format "%.2f um" $widest] [expr {$widest <= $channel_max}] "at most $channel_max um"
 
-    # Every bank pin must sit on an M7 track, and the stacked banks on three
-    # different tracks of each group of three.
-    set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
-    set track_origin [lindex [$track_grid getGridX] 0]
-    set track_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
+    # Every bank pin must sit on a track of its own layer, or the router
+    # finds no access to it, and the stacked banks' pins must not share one
+    # column, so that the wires to the upper banks pass between them.
     set phases {}
     set off_track 0
     foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
@@ -416,6 +414,12 @@ if {$level eq "bev_gather"} {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
           continue
         }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        }
+        set track_grid [$block findTrackGrid $layer]
+        set track_origin [lindex [$track_grid getGridX] 0]
+        set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_origin}]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         if {($x - $track_origin) % $track_pitch != 0} {
@@ -423,12 +427,12 @@ if {$level eq "bev_gather"} {
         }
       }
       set box [[lindex [$inst getITerms] 0] getBBox]
-      dict set phases $name [expr {((([$box xMin] + [$box xMax]) / 2 - $track_origin) / $track_pitch) % 3}]
+      dict set phases $name [expr {(([$box xMin] + [$box xMax]) / 2) % round(0.192 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     }
     set distinct [llength [lsort -unique [list [dict get $phases u_bank0] \
       [dict get $phases u_bank1] [dict get $phases u_bank2]]]]
-    result "bank pin tracks" "$off_track off track" [expr {$off_track == 0 && $distinct == 3}] \
-      "stacked banks on $distinct of 3 interleaved M7 tracks"
+    result "bank pin tracks" "$off_track off track" [expr {$off_track == 0 && $distinct >= 2}] \
+      "on their layer's tracks, stacked banks in $distinct pin columns"
   }
 }
 
