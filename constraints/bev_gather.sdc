@@ -152,6 +152,16 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$core -min 0   $test_inputs
   set_output_delay {*}$core -max 470 $core_scan_out
   set_output_delay {*}$core -min 0   $core_scan_out
+
+  # Outside shift, scan_en is 0 (by the case analysis above in func; the
+  # layout mode leaves it free only so that shift paths get hold repair),
+  # and a scan mux with its select at 0 passes D: no value on a scan input
+  # reaches a register, and a scan output carries no function. Their setup
+  # is timed in shift mode at its own clock. The banks' scan_in pins, whose
+  # timing view cannot see the case analysis, made this path the worst of
+  # the func mode (Top route 01). Hold stays timed.
+  set_false_path -setup -from $core_scan_in
+  set_false_path -setup -to $core_scan_out
 }
 
 # ----------------------------------------------------------------------------

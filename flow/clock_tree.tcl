@@ -80,6 +80,14 @@ foreach iterm $ram_clock_pins {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [um $best_distance]] um from its driver"
 }
 
+# A level's own repeaters on the built tree: at the top, the one of the far
+# bank's clock pin in the repeater channel.
+set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
+if {[file exists $level_repeaters]} {
+  source $level_repeaters
+  place_clock_repeater
+}
+
 # ----------------------------------------------------------------------------
 # Repair on the built tree
 # ----------------------------------------------------------------------------

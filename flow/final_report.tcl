@@ -25,12 +25,22 @@ report_checks -path_delay min -corner $hold_corner -group_path_count 10 -format 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_skew > $reports/final_skew.rpt
 
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
+# The router's last report: that of a further route in the finish stage
+# where one ran, else the detailed route's. With neither the count is not
+# known, and the stage stops.
+set route_report ""
+foreach name {finish_drc.rpt route_drc.rpt} {
+  if {[file exists $reports/$name] && [file mtime $reports/$name] <= [file mtime $build_dir/13_finish.odb]} {
+    set route_report $reports/$name
+    break
+  }
 }
+if {$route_report eq ""} {
+  error "final_report.tcl: no router report of this layout"
+}
+set file [open $route_report]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
 
 set summary [open $reports/final_summary.txt w]
 foreach {label value} [list \

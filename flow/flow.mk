@@ -83,13 +83,14 @@ $(2)/7_global_place.odb: $(2)/6_scan_swap.odb flow/global_place.tcl
 $(2)/8_scan_stitch.odb: $(2)/7_global_place.odb flow/scan_stitch.tcl
 	$$(call run_stage,$(1),$(2),8_scan_stitch,flow/scan_stitch.tcl)
 
-$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl)
+$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) \
+    $(wildcard flow/$($(1)_DIR)/repeaters.tcl)
 	$$(call run_stage,$(1),$(2),9_detail_place,flow/detail_place.tcl)
 
 $(2)/placed.def: $(2)/9_detail_place.odb flow/report.tcl
 	$$(call run_stage,$(1),$(2),10_report,flow/report.tcl)
 
-$(2)/10_cts.odb: $(2)/9_detail_place.odb flow/clock_tree.tcl
+$(2)/10_cts.odb: $(2)/9_detail_place.odb flow/clock_tree.tcl $(wildcard flow/$($(1)_DIR)/repeaters.tcl)
 	$$(call run_stage,$(1),$(2),10_cts,flow/clock_tree.tcl,$(ROUTE_CORNERS))
 
 $(2)/11_global_route.odb: $(2)/10_cts.odb flow/global_route.tcl

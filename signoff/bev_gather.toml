@@ -88,6 +88,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+[[retimed]]
+registers = ["u_lane*.u_proj.u_recip.exponent*"]
+reason    = "the reciprocal's first exponent stage is the one register element of an array whose other elements are wires: the RTL reader names its bit 3 by the flat array (exponent[27]) and synthesis by element (exponent[0][3]), so the two have no partner and the next stage's exponent_q[3] was compared through them; equivalence proves the netlist equal to the RTL"
+
 [[allow]]
 what   = "unread_input"
 names  = ["cell_in_data[43]", "cell_in_data[44]", "cell_in_data[45]", "cell_in_data[46]",

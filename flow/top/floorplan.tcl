@@ -99,8 +99,8 @@ set half_width   [expr {ceil(($stack_east + $core_margin) / $site_width - 1e-9) 
 set die_width    [expr {2 * $half_width}]
 
 proc die_height_for {strip} {
-  global core_margin bank_height channel halo_y row_pair
-  set stack_north [expr {$core_margin + $strip + 3 * $bank_height + 2 * $channel + $halo_y}]
+  global core_margin bank_height channel repeater_channel halo_y row_pair
+  set stack_north [expr {$core_margin + $strip + 3 * $bank_height + $channel + $repeater_channel + $halo_y}]
   return [expr {ceil(($stack_north + $core_margin) / $row_pair - 1e-9) * $row_pair}]
 }
 
@@ -160,7 +160,8 @@ puts [format "  %-30s %10.1f um2" "rows of the top" $row_area]
 puts [format "  %-30s %10.1f %%" "cells and taps in those rows" [expr {100 * $cell_area * (1 + $tap_share) / $row_area}]]
 puts [format "  %-30s %10.2f um" "west strip" $strip]
 puts [format "  %-30s %10.2f um" "south-east strip" $south_east_strip]
-puts [format "  %-30s %10.2f um" "channels" $channel]
+puts [format "  %-30s %10.2f um" "channel below u_bank0" $channel]
+puts [format "  %-30s %10.2f um" "repeater channel" $repeater_channel]
 puts [format "  %-30s %10.1f um2" "park RAMs" $ram_area]
 puts [format "  %-30s %10.2f x %.2f um" "bounding box" $die_width $die_height]
 puts [format "  %-30s %10.1f um2" "L-shaped core" $core_area]

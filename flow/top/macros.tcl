@@ -31,11 +31,12 @@ proc place_fixed {name x y orient} {
 # channels. Each is two M5 tracks east of the bank below: its pins stay on
 # the M5 tracks, which the router needs to reach them, and the wires to the
 # upper banks pass between the lower banks' pins.
+# The channel above u_bank2 is the repeater channel.
 set y [expr {$core_margin + $strip}]
 set x $stack_west
-foreach name {u_bank2 u_bank1 u_bank0} {
+foreach name {u_bank2 u_bank1 u_bank0} gap [list $repeater_channel $channel 0] {
   place_fixed $name $x $y R0
-  set y [expr {$y + $bank_height + $channel}]
+  set y [expr {$y + $bank_height + $gap}]
   set x [expr {$x + $stack_step}]
 }
 
@@ -141,25 +142,51 @@ puts "Registers shared across bands: [llength [lsort -unique $shared]]"
 # Row pieces too short for a tap of their own are dropped.
 cut_rows -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1] -row_min_width 14.0
 
-# The channels between stacked banks stay plain: their rows are removed,
-# so that only the M7 wires and their drops onto the pins use them.
-set stack_boxes {}
-foreach name {u_bank2 u_bank1 u_bank0} {
-  lappend stack_boxes [[$block findInst $name] getBBox]
-}
+# The channel below u_bank0 stays plain: its rows are removed, so that
+# only the M7 wires and their drops onto the pins use it. The repeater
+# channel keeps the rows between the halos, and a placement blockage over
+# them keeps every cell but the repeaters out.
+set far_bank  [[$block findInst u_bank0] getBBox]
+set near_bank [[$block findInst u_bank1] getBBox]
+set low_bank  [[$block findInst u_bank2] getBBox]
 set removed 0
+set band_rows 0
+set band_x0 ""
 foreach row [$block getRows] {
   set box [$row getBBox]
-  foreach lower [lrange $stack_boxes 0 1] upper [lrange $stack_boxes 1 2] {
-    if {[$box yMin] >= [$lower yMax] && [$box yMax] <= [$upper yMin] &&
-        [$box xMax] > [$lower xMin] && [$box xMin] < [$upper xMax]} {
-      odb::dbRow_destroy $row
-      incr removed
-      break
+  if {[$box xMax] <= [$low_bank xMin] || [$box xMin] >= [$far_bank xMax]} {
+    continue
+  }
+  if {[$box yMin] >= [$near_bank yMax] && [$box yMax] <= [$far_bank yMin]} {
+    odb::dbRow_destroy $row
+    incr removed
+  } elseif {[$box yMin] >= [$low_bank yMax] && [$box yMax] <= [$near_bank yMin]} {
+    # The band ends at u_bank2's east edge, where the strip closed to
+    # routing begins: cells placed past it had no tracks to leave by.
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {([$low_bank xMax] - $origin_x) / [$row getSpacing]}]
+    set params [list [$row getName] [$row getSite] $origin_x $origin_y [$row getOrient] \
+                  [$row getDirection] $sites [$row getSpacing]]
+    odb::dbRow_destroy $row
+    set row [odb::dbRow_create $block {*}$params]
+    set box [$row getBBox]
+    incr band_rows
+    if {$band_x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] band_x0 band_y0 band_x1 band_y1
     }
+    set band_x0 [expr {min($band_x0, [$box xMin])}]
+    set band_y0 [expr {min($band_y0, [$box yMin])}]
+    set band_x1 [expr {max($band_x1, [$box xMax])}]
+    set band_y1 [expr {max($band_y1, [$box yMax])}]
   }
 }
-puts "Rows removed from the channels: $removed"
+puts "Rows removed from the channel below u_bank0: $removed"
+if {$band_rows == 0} {
+  error "the repeater channel has no rows"
+}
+odb::dbBlockage_create $block $band_x0 $band_y0 $band_x1 $band_y1
+puts [format "Repeater band: %d rows, %.2f to %.2f um high, %.2f to %.2f um wide" \
+  $band_rows [um $band_y0] [um $band_y1] [um $band_x0] [um $band_x1]]
 
 # The strips beside the stack, between the die edge, the notch and u_bank3,
 # hold no cells and would draw the upper banks' wires off their M7 tracks.

@@ -38,10 +38,14 @@ proc bits {pattern low high} {
 # Regions
 # ----------------------------------------------------------------------------
 
-# Tile ports on the west edge of the strip below the stack.
+# Tile ports on the west edge of the strip below the stack. They end a
+# halo below u_bank2: from its south edge up, the strip west of the stack
+# is closed to routing, and a pin against that closure broke the M5 and M6
+# spacing rules.
 set west [ports_matching {tile_req_* tile_fill_*}]
 set_io_pin_constraint -pin_names $west \
-  -region [format "left:%.3f-%.3f" [expr {2 * $core_margin}] [expr {$core_margin + $strip}]]
+  -region [format "left:%.3f-%.3f" [expr {2 * $core_margin}] \
+             [expr {$core_margin + $strip - [lindex $bank_halo 1]}]]
 
 # The scan ports of banks 0 to 2 under the stack. The clock and the test
 # controls, which reach all four banks and the top's own flops, where the

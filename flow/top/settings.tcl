@@ -27,6 +27,15 @@ set strip_tracks        30.0
 set bank_halo           {1.08 2.16}
 set channel             5.4
 set channel_max         12.0
+
+# u_bank0's pins lie about 265 um of M7 above the strip, too far for one
+# driver to meet the slew limit. The channel between u_bank2 and u_bank1,
+# half way, is taller and keeps a band of rows between the two banks'
+# halos, in which each of u_bank0's nets gets a repeater. No other cell is
+# placed there.
+set repeater_channel    8.1
+set repeater_cell       BUFx6f_ASAP7_75t_L
+set clock_repeater_cell BUFx12f_ASAP7_75t_L
 set stack_step          0.096
 
 # The registers wired straight to one bank's functional pins stay in a
