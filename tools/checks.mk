@@ -84,6 +84,10 @@ reset-x-fault-run:
 
 SCAN_CELLS := $(PLATFORM_DIR)/verilog/stdcell
 
+# The layout whose chains are shifted: placed (the default, in CI) or final
+# (the routed DEF, with the clock trees, hold buffers and repeaters).
+SCAN_LAYOUT ?= placed
+
 # $(1) run folder, $(2) placed DEF, $(3) macro LEFs
 define scan_trace
 	@test -f $(2) || { echo "$(2) does not exist, so the level must be placed first"; exit 1; }
@@ -102,8 +106,8 @@ define scan_run
 	  test $$status -eq 0 && grep -q "^scan shift: all [0-9]* chains pass" $(1)/sim.log
 endef
 
-SCAN_BANK_DIR  := $(CHECK_DIR)/bev_bank/scan
-SCAN_TOP_DIR   := $(CHECK_DIR)/bev_gather/scan
+SCAN_BANK_DIR  := $(CHECK_DIR)/bev_bank/scan_$(SCAN_LAYOUT)
+SCAN_TOP_DIR   := $(CHECK_DIR)/bev_gather/scan_$(SCAN_LAYOUT)
 SCAN_FAULT_DIR := $(CHECK_DIR)/bev_bank/scan_fault
 
 SCAN_BANK_BENCH = python3 scripts/scan_bench.py --level bev_bank \
@@ -112,14 +116,14 @@ SCAN_BANK_BENCH = python3 scripts/scan_bench.py --level bev_bank \
   --models $(MACRO_MODELS) --cells $(SCAN_CELLS) --seed $(CHECK_SEED)
 
 scan-shift-bank:
-	$(call scan_trace,$(SCAN_BANK_DIR),$(BANK_FLOW)/placed.def,$(BANK_RAM_LEF))
+	$(call scan_trace,$(SCAN_BANK_DIR),$(BANK_FLOW)/$(SCAN_LAYOUT).def,$(BANK_RAM_LEF))
 	$(SCAN_BANK_BENCH) --out $(SCAN_BANK_DIR)/bench
 	$(call scan_run,$(SCAN_BANK_DIR))
 
 # The top's bank chains run through the bank's own placed netlist.
 scan-shift-top: scan-shift-bank
 	@test -f $(TOP_NETLIST) || { echo "$(TOP_NETLIST) does not exist, so the top's chains can't be checked"; exit 1; }
-	$(call scan_trace,$(SCAN_TOP_DIR),$(TOP_FLOW)/placed.def,$(PARK_RAM_LEF) $(BANK_FLOW)/bev_bank.lef)
+	$(call scan_trace,$(SCAN_TOP_DIR),$(TOP_FLOW)/$(SCAN_LAYOUT).def,$(PARK_RAM_LEF) $(BANK_FLOW)/bev_bank.lef)
 	python3 scripts/scan_bench.py --level bev_gather \
 	  --netlist $(SCAN_TOP_DIR)/netlist.v --chains $(SCAN_TOP_DIR)/chains.txt \
 	  --report $(TOP_FLOW)/reports/scan_chains.txt --shells $(SCAN_TOP_DIR)/macro_shells.v \
@@ -130,6 +134,10 @@ scan-shift-top: scan-shift-bank
 	$(call scan_run,$(SCAN_TOP_DIR))
 
 scan-shift: scan-shift-bank scan-shift-top
+
+.PHONY: scan-shift-routed
+scan-shift-routed:
+	$(MAKE) --no-print-directory -f tools/checks.mk scan-shift SCAN_LAYOUT=final
 
 # A copy of the bank's netlist has the SI of flops 100 and 300 of chain 1
 # exchanged, which cuts the chain to 196 flops and closes the rest on
