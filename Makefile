@@ -176,7 +176,7 @@ early: early-bank early-top
 
 # Every level from its RTL to GDS, the signoff command on each, bank first,
 # and the project's own checks of what the command doesn't measure.
-SIGNOFF_CHECKS := flat-timing floorplan-check scan-shift-bank scan-shift-top \
+SIGNOFF_CHECKS := flat-timing floorplan-check scan-shift-routed \
                   reset-x-check-bank reset-x-check-top
 
 .PHONY: signoff signoff-bank signoff-top

@@ -29,6 +29,18 @@ The sizing parameter is ``LANES``, the number of sample lanes. It is 2, so a
 cell that two cameras see takes 8 cycles when its tiles are resident and the
 cameras' bank masks are disjoint.
 
+1.1 RTL freeze
+--------------
+
+The RTL is frozen. The routed runs of both levels (Bank route 01, Top route
+02) and the whole sign-off runs called for no RTL change: the slew and
+scan-port misses of Top route 01 were closed in the floorplan and the
+constraints, and the register that the rtl check could not pair is a
+naming difference of synthesis that equivalence proves. A later RTL change
+needs a reason from a report, a review finding or a failing test. The top's
+size stays a known miss (section 6.5): its own logic is about four times
+the plan's estimate, and cutting it would cut function.
+
 2. Units
 ========
 
@@ -179,12 +191,22 @@ the bounding rectangle. Its two notch edges carry no pins.
 
 The bank's pins are on the south edge of its master, on M5, in one group at
 the east end, three M7 tracks (0.192 um) apart. About 560 signals take about
-108 um of the edge. The stacked banks are offset from each other by one M7
-track, so the wires of ``u_bank0`` and ``u_bank1`` pass over the banks below
-on the two tracks between each lower bank's own pins, and drop straight
-onto their pins in the channel. A channel therefore needs room only for the
-via stacks from M7 to the M5 pins and for the top's own cells in it, and is
-kept at 12 um or less.
+108 um of the edge. Each stacked bank is two M5 tracks (0.096 um) east of
+the bank below it, which keeps every bank's pins on the M5 tracks, so the
+wires of ``u_bank0`` and ``u_bank1`` pass over the banks below on the two
+tracks between each lower bank's own pins.
+
+A wire to ``u_bank0`` is about 265 um of M7 long, which no driver takes
+within the slew limit (Top route 01: 283 pins over it). The channel between
+``u_bank2`` and ``u_bank1`` is therefore the repeater channel: between the
+two banks' halos it holds a band of 14 rows, fenced for repeaters alone.
+Each long wire runs straight up from a buffer at the top of the west strip,
+under its pin, to a repeater in the band or to its pin, so that no segment
+is longer than about 135 um and none turns round a bank's corner. The
+channel below ``u_bank0`` holds no rows: only the drops from M7 onto its
+pins and the sideways steps of wires whose registers lie a few microns off
+their pins. Both channels are open on every layer and closed at both ends,
+and each is at most 12 um high.
 
 6.3 Outline of the bank
 -----------------------
@@ -192,12 +214,13 @@ kept at 12 um or less.
 The bank's width is set by its pins. Its 568 ports at one pin every three
 M7 tracks take 109.06 um, and 2.16 um of clearance on each side gives a
 core 111.24 um wide; the four RAMs with their two pin columns need only
-103.5 um. The height is the smallest at which the synthesized cells
-(1,662 um2), the taps (about 85 um2) and the RAMs (5,618 um2) fill 54% of
-the core, which gives 122.58 um. With a 1.08 um margin the die is
-113.40 x 124.74 um. The RAMs stand along the north edge, RAMs 0 and 2
-facing the west logic column and RAMs 1 and 3 the east one, and the
-datapath runs along the south edge under them.
+103.52 um. The height is the smallest at which the synthesized cells
+(1,701.2 um2), the taps (about 85.8 um2) and the RAMs (5,617.9 um2) fill
+54% of the core, which gives 123.12 um. With a 1.08 um margin the die is
+113.40 x 125.28 um (14,206.8 um2), for a planned utilization of 54.07%.
+The RAMs stand along the north edge, RAMs 0 and 2 facing the west logic
+column and RAMs 1 and 3 the east one, and the datapath runs along the south
+edge under them.
 
 6.4 Outline of the top
 ----------------------
@@ -205,12 +228,14 @@ datapath runs along the south edge under them.
 The west strip under the stack is sized by the larger of three needs: the
 1,170 nets that cross it at 30 tracks a micron (39.0 um), the 305 west-edge
 pins (18.9 um), and the top's cells and taps at 60% of the rows that the L
-leaves them (68.04 um). The cells decide, so the strip is 68.04 um, and the
-south-east strip under ``u_bank3`` is 102.87 um. The channels between the
-stacked banks are 5.4 um: with 2.16 um, the drops of 568 pins onto each
-upper bank ran out of tracks in a trial global route. The bounding box is
-233.71 x 457.38 um and the L-shaped core 78,683 um2, for a planned
-utilization of 52.5%.
+leaves them (71.28 um). The cells decide, so the strip is 71.28 um, and the
+south-east strip under ``u_bank3`` is 106.11 um. The channel below
+``u_bank0`` is 5.4 um: with 2.16 um, the drops of 568 pins onto the bank
+ran out of tracks in a trial global route. The repeater channel is 8.1 um,
+two halos and a band of 14 rows. The width is two bank widths with their
+halos and the stack's steps. The bounding box is 233.82 x 464.94 um
+(108,712 um2) and the L-shaped core 80,029.5 um2, for a planned utilization
+of 52.43% (Top placement 05).
 
 6.5 Utilization
 ---------------
@@ -221,7 +246,8 @@ and each bank counts with its own contents. The targets are 54% in the bank
 and 53% at the top. The quadrant beside the notch leaves about half a bank
 of top area whatever the stack, so the plan expected the top to fall short
 of its target. The top's own logic came out at about four times the plan's
-17,000 cells, which fills that area, so the placed top holds 54.6%.
+17,000 cells, which fills that area, so the placed top holds 54.86%
+(Top placement 05).
 
 6.6 Port budgets of the bank
 ----------------------------
