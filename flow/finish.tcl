@@ -36,6 +36,15 @@ check_supplies
 # Views
 # ----------------------------------------------------------------------------
 
+# A level's fences have served the last legalization. The repeater band's
+# exclusive fence stops the placement check of the written layout (a range
+# fault in check_placement), so the final views carry it no longer.
+set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
+if {[file exists $level_repeaters]} {
+  source $level_repeaters
+  unfence_band
+}
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage 13_finish

@@ -101,7 +101,10 @@ $(2)/12_detail_route.odb: $(2)/11_global_route.odb flow/detail_route.tcl
 
 $(2)/13_finish.odb: $(2)/12_detail_route.odb flow/finish.tcl $(wildcard $(FLOW_HOOKS)/routed_repair.tcl)
 	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
+# Written by the finish stage. The recipe makes make read their dates again
+# once that stage has run, so that the GDS follows a new DEF.
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/13_finish.odb
+	@test -f $$@ || (echo "the finish stage wrote no $$@"; false)
 
 $(2)/reports/final_summary.txt: $(2)/13_finish.odb flow/final_report.tcl
 	$$(call run_stage,$(1),$(2),15_report,flow/final_report.tcl,$(ROUTE_CORNERS))

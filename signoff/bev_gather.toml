@@ -78,6 +78,12 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset as a synchronous input"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "in func mode scan_en is 0 and every scan mux passes D, so no value on a scan input reaches a register; the constraints time only their hold there, and shift mode times them against core_clk and ring_clk"
+
 # ----------------------------------------------------------------------------
 # Scan and reserved inputs
 # ----------------------------------------------------------------------------

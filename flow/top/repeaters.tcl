@@ -346,3 +346,19 @@ proc place_clock_repeater {} {
   $group addInst $inst
   puts "Clock repeater for u_bank0 at [format {%.2f %.2f} [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]]"
 }
+
+# The fence is taken off once the last legalization is done.
+proc unfence_band {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup repeater_band]
+  set region [$block findRegion repeater_band]
+  if {$group eq "NULL" || $region eq "NULL"} {
+    error "no fence over the repeater channel"
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts "Repeater band fence taken off"
+}
