@@ -4,8 +4,11 @@
 
 # Each round repairs setup, hold and limits on extracted wires, routes the
 # change and extracts again, and a round that loses is undone.
+# Slew is repaired to 10% under the limit: at the top, sign-off's extraction
+# read 48 pins up to 2.2% over it where this one read none.
 repair_routed_timing -rounds 3 -hold_margin $::hold_margin \
-  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+  -design_args [list -slew_margin 10]
 
 # laypnr's router ends a call whose violation count falls too slowly (at
 # the top, 109 left after five rounds). Given a time limit it goes on with
