@@ -10,3 +10,5 @@ top_place_04,bev_gather,placed,-4.2,-9.9,,18,,12286.1,54.74
 bank_route_01,bev_bank,routed,28.4,0,12.3,0,0,2041.0,
 top_route_01,bev_gather,routed,-11.4,-11.4,8.1,,3,,
 top_place_05,bev_gather,placed,44.8,0,,7,,12453.0,54.86
+top_place_06,bev_gather,placed,46.4,0,,8,,12682.9,55.15
+top_route_02,bev_gather,routed,17.3,0,6.1,,0,,
