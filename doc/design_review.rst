@@ -65,7 +65,7 @@ The following table lists every finding with its fix.
    R11   The L-shaped top cannot reach 53%             serious   Outline derived at the smallest size that     floorplan check (utilization),
          utilization with four equal banks                       the rules allow; the shortfall is recorded.   figure in the README
                                                                  The top's logic came out four times the
-                                                                 plan's, so the placed top holds 54.86%
+                                                                 plan's, so the placed top holds 55.15%
    R12   Bank hold budgets taken from the far bank     serious   Each bank port budget is a window: ``-max``   flat timing at the fast corner
          fail at the near banks                                  from the farthest bank, ``-min`` from the     (top route 02: hold +7.2 ps)
                                                                  nearest

@@ -246,8 +246,8 @@ and each bank counts with its own contents. The targets are 54% in the bank
 and 53% at the top. The quadrant beside the notch leaves about half a bank
 of top area whatever the stack, so the plan expected the top to fall short
 of its target. The top's own logic came out at about four times the plan's
-17,000 cells, which fills that area, so the placed top holds 54.86%
-(Top placement 05).
+17,000 cells, which fills that area, so the placed top holds 55.15%
+(Top placement 06).
 
 6.6 Port budgets of the bank
 ----------------------------
