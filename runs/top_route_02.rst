@@ -46,7 +46,7 @@ what it had judged by then:
   took round 299 um for 141 um.
 * slack, routing (no marker), rtl (with the reciprocal's register listed),
   equiv, lvs, parasitics, corners, clocks, sdc, constrained, exceptions,
-  power, gatesim and mutants passed; ir failed at 2.12% (Sign-off 02).
+  power, gatesim and mutants passed; ir failed at 2.12% (Signoff 02).
 
 Second pass: BUFx12f repeaters, slew margin
 ===========================================
@@ -94,7 +94,7 @@ Results
    ===================================  ==================  ==================
 
 The sign-off timing figures of the second pass come from ``signoff run
---only slack,electrical`` on its layout, and its whole run is Sign-off 02.
+--only slack,electrical`` on its layout, and its whole run is Signoff 02.
 The worst slew miss is again a kept segment that the router took round
 273 um for 142 um; the other two, at ``u_bank1``'s ``req_tag[0]`` and
 ``req_frac_y[2]``, are 7 and 1 ps over. The flat figures come from ``make
