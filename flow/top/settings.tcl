@@ -34,7 +34,7 @@ set channel_max         12.0
 # halos, in which each of u_bank0's nets gets a repeater. No other cell is
 # placed there.
 set repeater_channel    8.1
-set repeater_cell       BUFx6f_ASAP7_75t_L
+set repeater_cell       BUFx12f_ASAP7_75t_L
 set clock_repeater_cell BUFx12f_ASAP7_75t_L
 set stack_step          0.096
 
