@@ -82,25 +82,16 @@ synth-bank: $(BANK_SYNTH)/cell_mix.txt
 # Synthesis of the top
 # ----------------------------------------------------------------------------
 
-# The top takes the bank's placed timing view once the flow has written it,
-# and holds the bank as a black box with guessed port timing before that.
-ifneq ($(wildcard $(BANK_FLOW)/bev_bank.lib),)
+# The top takes the bank's placed timing view, so the bank is placed first.
 TOP_BANK_VIEW  := $(BANK_FLOW)/bev_bank.lib
 TOP_SYNTH_RTL  := $(TOP_RTL)
 TOP_MACRO_LIBS := $(PARK_RAM_LIB) $(BANK_FLOW)/bev_bank.lib
 TOP_MACRO_LEFS := $(PARK_RAM_LEF) $(BANK_FLOW)/bev_bank.lef
 TOP_BOXES      :=
-else
-TOP_BANK_VIEW  :=
-TOP_SYNTH_RTL  := $(TOP_RTL) rtl/bev_bank.sv
-TOP_MACRO_LIBS := $(PARK_RAM_LIB)
-TOP_MACRO_LEFS := $(PARK_RAM_LEF)
-TOP_BOXES      := bev_bank
-endif
 
 TOP_SYNTH_INPUTS := $(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_BANK_VIEW) tools/synth.tcl tools/tools.mk
 
-$(TOP_SYNTH)/inputs.sha: FORCE
+$(TOP_SYNTH)/inputs.sha: FORCE $(TOP_BANK_VIEW)
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS) boxes $(TOP_BOXES) kept $(TOP_KEEP))
 
 # The reset pins may reach nothing but their synchronizers, so the
