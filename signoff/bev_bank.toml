@@ -79,7 +79,7 @@ load_ff   = 50.0
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "scan flops are swapped after the floorplan and stitched after global placement; test_mode drives only the clock gates' test pins, is 0 in function mode, and is exercised by the scan shift simulation"
