@@ -33,12 +33,17 @@ alone and before any repair.
    synth_top_02    bev_gather  64,001    57,652  6,349   9.9     14,330  0           -284.0
    synth_bank_02   bev_bank    11,893    8,922   2,971   25.0    1,583   -2          not read
    synth_top_03    bev_gather  69,668    61,872  7,796   11.2    14,749  -31         not read
+   synth_top_04    bev_gather  68,163    60,281  7,882   11.6    14,749  -28         not read
    ==============  ==========  ========  ======  ======  ======  ======  ==========  ===========
 
 synth_bank_02 and synth_top_03 time the constraints' 5% late derate, which
 the earlier runs left out, and synth_top_03 holds the rebalanced lane
-(Top placement 03). Their estimated slack is the tool's closing estimate;
-the ideal-clock slack was not read for them.
+(Top placement 03). synth_top_04 is the netlist of the frozen RTL, which
+sums the matrix rows in carry-save form, and is the one that Top placement
+06 and Top route 02 were laid out from. Their estimated slack is the tool's
+closing estimate; the ideal-clock slack was not read for them. A rebuild
+from a clean checkout gave the same counts for synth_bank_02 and
+synth_top_04.
 
 Both netlists were proved equal to the RTL, and the bank's again after the
 scan stitch that follows global placement. The bank holds 3 clock gates and
@@ -117,6 +122,29 @@ synchronized reset that drives only the ready gates would shorten it. The
 ideal-clock timing is worst in the lanes' reciprocal stages and the
 accumulator's channel sums, which layout repair still has to close.
 
+The following table gives the placed cells of the whole unit (Bank route
+01 and Top placement 06, taps and repair buffers included) against the
+specification's estimate of about 113,000, for each allowed value of
+``LANES``. The counts for 1 and 3 lanes are estimates, not synthesized:
+the placed top less or plus one lane, taken as its 14,200 synthesized
+cells grown by the top's 15% from synthesis to placement (16,300).
+
+.. table:: Placed cells of the unit by LANES
+
+   =======  ==============  ===========  ========  ================
+   LANES    Four banks      Top          Unit      Cycles per cell
+   =======  ==============  ===========  ========  ================
+   1        58,568          61,900       120,500   16
+   2        58,568          78,165       136,733   8
+   3        58,568          94,500       153,000   8
+   =======  ==============  ===========  ========  ================
+
+One lane would come nearest the estimate, but it halves the throughput,
+and the specification's goal for a cell that two cameras see is 8 cycles.
+``LANES`` therefore stays 2, and the unit is about 21% over the estimate,
+almost all of it in the top's own logic. A third lane gains nothing for
+two cameras a cell.
+
 4. Reset synchronizers
 ======================
 
@@ -144,8 +172,7 @@ gave an AND of the pin with ``test_mode``, and every crossing item passed:
            pass reset/core_rst_n: 2 crossings
            pass other/core_rst_n: 910 crossings
 
-The RTL's ``reset_sync`` still has the mux, so the check fails on the
-committed RTL until it takes that form.
+``reset_sync`` was rewritten in that form, which the later runs use.
 
 The ideal-clock slack of synth_top_02 is worst on the accumulator's
 context selects, whose fan-out of 32 to 82 synthesis leaves for layout to
@@ -154,6 +181,6 @@ buffer. Its estimate counts those buffers and meets 943 ps.
 5. Not checked
 ==============
 
-The top was synthesized from RTL whose tile cache units were still being
-edited, so its counts will move. The crossings and structure checks ran on
-a synthesized netlist, not on a layout.
+The crossings and structure checks of this record ran on synthesized
+netlists. Their runs on the routed layouts are recorded with the sign-off
+runs.
