@@ -77,9 +77,15 @@ define_pdn_grid -name near_banks -voltage_domains CORE -macro -instances {u_bank
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid near_banks -layers {M6 M7} -cut_pitch 0.078
 
+# The park RAMs' supply pins are M4 bars across their width, which the
+# core's M5 straps cross only once or twice. Straps every 1.344 um over each
+# RAM shorten the M4 run to a via and carry the RAM's current to M6.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_masters \
   -halo [list [lindex $ram_halo 0] [lindex $ram_halo 1]]
+add_pdn_stripe -grid rams -layer M5 -width $m5_width -spacing [expr {0.192 - $m5_width}] \
+  -pitch [expr {$m5_pitch / 4}] -offset 0.3
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 
