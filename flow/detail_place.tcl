@@ -19,6 +19,26 @@ if {[file exists $level_repeaters]} {
 # Every port gets a buffer of its own next to its pin. The scan enable
 # reaches every scan flop, so it gets its buffer tree here.
 buffer_ports
+
+# Repair may remove a port buffer when it rebuffers the net behind it, and
+# then hangs logic straight on the port. The nets between ports and their
+# buffers are kept, so that the buffers stay, may still be resized, and
+# hold buffers go in behind them.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr port_buffers
+}
+puts "Port buffers kept from repair: $port_buffers"
+
 repair_design
 run_hook repair_setup
 repair_timing -setup
