@@ -220,6 +220,12 @@ set pocket_west   [expr {[$lower xMax] + [dbu [expr {$halo_x + 0.216}]]}]
 set pocket_bottom [expr {[$lower yMin] - [dbu [expr {$halo_y + $register_band}]]}]
 odb::dbBlockage_create $block $pocket_west $pocket_bottom [$east_bank xMin] [$east_bank yMin]
 
+# Every wire that leaves the register band eastwards crosses the band's
+# last gcells, so the band's east end under the corner holds no cells.
+set band_top [expr {[$lower yMin] - [dbu $halo_y]}]
+odb::dbBlockage_create $block [expr {[$lower xMax] - [dbu $corner_clearance]}] $pocket_bottom \
+  $pocket_west $band_top
+
 check_macros
 
 save_stage 3_macros

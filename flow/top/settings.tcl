@@ -44,6 +44,7 @@ set stack_step          0.096
 # banks of both bands (the fill bus) is left to the placer. The placer
 # keeps a band for its members, so it is only as tall as they need.
 set register_band       8.64
+set corner_clearance    5.4
 set register_bands      {{u_bank0 u_bank1 u_bank2} u_bank2 {u_bank3} u_bank3}
 
 # ----------------------------------------------------------------------------
