@@ -287,6 +287,12 @@ shared as 1% in the bank and 2% at the top, since the two drops add. The RAM
 power is taken as 5 mW for each 256 x 128 RAM and 3 mW for each 128 x 64
 RAM; both figures are estimates.
 
+The park RAMs' supply pins are M4 bars across the RAM's width. The core's
+M5 straps, 5.376 um apart, would meet each bar once or twice, so the RAMs
+have straps of their own every 1.344 um, joined to the M4 bars and to the
+core's M6 straps. With them the worst drop at the top is 1.47% on VDD, at a
+park RAM (Top route 03), against 2.12% without them (Top route 02).
+
 8. Test
 =======
 
