@@ -12,3 +12,8 @@ top_route_01,bev_gather,routed,-11.4,-11.4,8.1,,3,,
 top_place_05,bev_gather,placed,44.8,0,,7,,12453.0,54.86
 top_place_06,bev_gather,placed,46.4,0,,8,,12682.9,55.15
 top_route_02,bev_gather,routed,17.3,0,6.1,,0,,
+bank_route_02,bev_bank,routed,28.2,0,12.3,0,0,2042.7,
+top_place_07,bev_gather,placed,46.6,0,,28,,12594.9,55.04
+top_route_03,bev_gather,routed,33.2,0,6.9,,0,,
+top_place_08,bev_gather,placed,51.4,0,,1,,12683.7,55.15
+top_route_04,bev_gather,routed,24.8,0,7.8,,0,,
