@@ -12,8 +12,14 @@ set reports $build_dir/reports
 set rules $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Repair on extracted parasitics
+# Detours and repair on extracted parasitics
 # ----------------------------------------------------------------------------
+
+set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
+if {[file exists $level_repeaters]} {
+  source $level_repeaters
+  reroute_detours
+}
 
 run_hook routed_repair
 
@@ -39,9 +45,7 @@ check_supplies
 # A level's fences have served the last legalization. The repeater band's
 # exclusive fence stops the placement check of the written layout (a range
 # fault in check_placement), so the final views carry it no longer.
-set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
 if {[file exists $level_repeaters]} {
-  source $level_repeaters
   unfence_band
 }
 

@@ -347,6 +347,53 @@ proc place_clock_repeater {} {
   puts "Clock repeater for u_bank0 at [format {%.2f %.2f} [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]]"
 }
 
+# Kept segments that the detailed route took round a detour, 25% or more
+# longer than the span of their pins. Where the tracks at a segment's ends
+# are taken, the router leads it round, once 300 um for a span of 140 um
+# with 360 ps of slew (Top route 04). Taken up and routed again once the
+# rest stands, most run straight.
+proc reroute_detours {} {
+  global signal_layers build_dir
+  set detoured {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set repeated 0
+    foreach iterm [$net getITerms] {
+      if {[string match {repeater_u_bank*} [[$iterm getInst] getName]] ||
+          [string match {strip_u_bank*} [[$iterm getInst] getName]]} {
+        set repeated 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$repeated || [llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[[$net getWire] getLength] > 1.25 * $span} {
+      lappend detoured $net
+    }
+  }
+  puts "Kept segments routed round a detour: [llength $detoured]"
+  if {[llength $detoured] == 0} {
+    return
+  }
+
+  global_route -start_incremental
+  foreach net $detoured {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/reroute_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+}
+
 # The fence is taken off once the last legalization is done.
 proc unfence_band {} {
   set block [ord::get_db_block]
