@@ -247,7 +247,7 @@ and 53% at the top. The quadrant beside the notch leaves about half a bank
 of top area whatever the stack, so the plan expected the top to fall short
 of its target. The top's own logic came out at about four times the plan's
 17,000 cells, which fills that area, so the placed top holds 55.15%
-(Top placement 06).
+(Top placements 06 and 08).
 
 6.6 Port budgets of the bank
 ----------------------------

@@ -37,3 +37,37 @@ following figures.
 Both survivors still need a better test. The lock check found no locked
 copy of the limits beside this clone and reported itself not applicable,
 so it was not judged in this run.
+
+Run on commit 9da6c7a
+=====================
+
+``.ci/run`` ran again on a clean clone of commit 9da6c7a, with an empty
+HOME and ``CI=true``, after the top's synthesis was made to wait for the
+bank's placed view and the bank's ``test_mode`` was held at 0 in its
+functional comparison. It passed every check in 939 s:
+
+.. code-block:: text
+
+   -- bench-bank passed in 193 s
+   -- bench-top passed in 385 s
+   -- early-top passed in 174 s
+   ci took 939 s
+   20 passed, 0 failed
+
+The bank's clock-gate survivor is now set aside by the mutant check, as
+one that shows only when a clock gate's test pin rises, and a new mutant
+is drawn in its place. The following table gives the mutant verdicts.
+
+.. table:: Mutants on commit 9da6c7a
+
+   ==========  ======  ==========  ==========  ========  ======================================
+   Level       Caught  Set aside   Equivalent  Survived  Survivor
+   ==========  ======  ==========  ==========  ========  ======================================
+   bev_gather  49      0           1           1         ``u_tile_dir.commit_valid[0]`` stuck
+                                                         at 1 in the commit stage
+   bev_bank    50      1           0           0
+   ==========  ======  ==========  ==========  ========  ======================================
+
+The top's survivor still has no killing test (Bench 02 gives the
+reasoning). The lock check again found no locked copy beside the clone
+and was not judged.
