@@ -17,3 +17,4 @@ top_place_07,bev_gather,placed,46.6,0,,28,,12594.9,55.04
 top_route_03,bev_gather,routed,33.2,0,6.9,,0,,
 top_place_08,bev_gather,placed,51.4,0,,1,,12683.7,55.15
 top_route_04,bev_gather,routed,24.8,0,7.8,,0,,
+top_route_05,bev_gather,routed,24.8,0,7.8,,0,,

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. top_route_03.rst: park RAM grid, port buffers and the band's corner
+.. top_route_03.rst: park RAM grid, port buffers, band corner, detours
 .. ===========================================================================
 
-==============================================================
-Top routes 03 and 04: park RAM grid, port buffers, band corner
-==============================================================
+=======================================================================
+Top routes 03 to 05: park RAM grid, port buffers, band corner, detours
+=======================================================================
 
 Both levels were rebuilt from a clean build folder on a new machine, at 8
 threads, and gave the synthesis counts of synth_bank_02 and synth_top_04
@@ -108,3 +108,25 @@ incrementally, left 73 of them as long, so that was not taken into the
 flow. Over the middle of u_bank2 the signal wires use 45 of about 78 M7
 tracks in every 5 um, so the detours start at the ends of the segments,
 in the band and in the strip, and were not traced further.
+
+4. Detours routed again (Top route 05)
+======================================
+
+Rerouting every detoured segment did not straighten most of them, but it
+did straighten the ones that set the slew. In a scratch copy of Top route
+04, the 84 kept segments 25% or more longer than their span were taken up
+and routed again after the finish stage: the worst segment went from 306
+to 145 um, and the worst slew on a kept segment, in the flow's own
+extraction at SS, from 316 to 219 ps. The finish stage now does this ahead
+of its repair rounds, so that repair and the route check see the result.
+
+Top route 05 is Top route 04 with that step. The detailed route again left
+153 violations; the reroute, the repair rounds and the route check left
+none. The flow reads +24.8 ps of setup at SS and +7.8 ps of hold at FF, as
+before. The sign-off electrical check on it passes every slew item, with
+no pin over the limit at any corner; it failed only because the pending
+row for slew no longer matched a miss, and the row was removed. The same
+layout was built twice, in the build folder and in a scratch copy, and
+the two DEFs are equal.
+
+The layout picture of Top route 05 is ``top_route_05.png``.
