@@ -55,22 +55,22 @@ The following table lists every finding with its fix.
          never replayed                                          stage, and replay runs until the region is    around a lookup); lookup pipeline
                                                                  empty with no older lookup in flight          model
    R9    A registered ``scan_en`` breaks the bank's    serious   Clock and test ports are not registered;      scan shift simulation of both
-         chains                                                  ``scan_en`` gets a buffer tree                routed levels (top route 02: all 4
+         chains                                                  ``scan_en`` gets a buffer tree                routed levels (top route 05: all 4
                                                                                                                bank and 32 top chains pass)
    R10   An east-edge spine cannot carry the upper     serious   Bank pins on the south edge; upper banks      top trial global route (7 tracks
-         banks' buses                                            reached on M7 over the banks below and        over), top route 02 (routed, no
-                                                                 through the channels between them, with a     router violation; slew in the
-                                                                 repeater channel between ``u_bank2`` and      sign-off run)
+         banks' buses                                            reached on M7 over the banks below and        over), top route 05 (routed, no
+                                                                 through the channels between them, with a     router violation; no slew pin
+                                                                 repeater channel between ``u_bank2`` and      over in the sign-off run)
                                                                  ``u_bank1``
    R11   The L-shaped top cannot reach 53%             serious   Outline derived at the smallest size that     floorplan check (utilization),
          utilization with four equal banks                       the rules allow; the shortfall is recorded.   figure in the README
                                                                  The top's logic came out four times the
                                                                  plan's, so the placed top holds 55.15%
    R12   Bank hold budgets taken from the far bank     serious   Each bank port budget is a window: ``-max``   flat timing at the fast corner
-         fail at the near banks                                  from the farthest bank, ``-min`` from the     (top route 02: hold +7.2 ps)
+         fail at the near banks                                  from the farthest bank, ``-min`` from the     (top route 05: hold +7.8 ps)
                                                                  nearest
    R13   The tile ports barely fit a 12 um             minor     Height of the west strip derived from the     floorplan check (pin sides); top
-         corridor                                                pin and track count                           routes (top route 02: no router
+         corridor                                                pin and track count                           routes (top route 05: no router
                                                                                                                violation)
    S1    A one-bit frame parity lets a tile from       serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
          two frames ago hit as current                           parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)
