@@ -15,16 +15,16 @@ bev_bank,timed_endpoints,7974
 bev_bank,wire_length_um,118483
 bev_gather,bench_bank_latency_spread,0
 bev_gather,bench_cycles_per_cell,8
-bev_gather,cell_area_um2,14153.8
+bev_gather,cell_area_um2,13913.7
 bev_gather,core_area_um2,46911.2
 bev_gather,die_area_um2,108712
 bev_gather,excepted_endpoints,7114
 bev_gather,exceptions,14
-bev_gather,hold_slack_ns,0.005666
+bev_gather,hold_slack_ns,0.007524
 bev_gather,max_delays_ns,15.943
 bev_gather,period_ns,0.943
-bev_gather,power_mw,201.395
-bev_gather,setup_slack_ns,0.028431
+bev_gather,power_mw,200.367
+bev_gather,setup_slack_ns,0.031183
 bev_gather,synth_cells,68163
 bev_gather,timed_endpoints,62342
-bev_gather,wire_length_um,854251
+bev_gather,wire_length_um,840496
