@@ -32,10 +32,10 @@ cameras' bank masks are disjoint.
 1.1 RTL freeze
 --------------
 
-The RTL is frozen. The routed runs of both levels (Bank route 01, Top route
-02) and the whole sign-off runs called for no RTL change: the slew and
-scan-port misses of Top route 01 were closed in the floorplan and the
-constraints, and the register that the rtl check could not pair is a
+The RTL is frozen. The routed runs of both levels (Bank routes 01 and 02,
+Top routes 02 to 05) and the whole sign-off runs called for no RTL change:
+the slew, IR-drop and scan-port misses were closed in the floorplan, the
+power grid, the layout flow and the constraints, and the register that the rtl check could not pair is a
 naming difference of synthesis that equivalence proves. A later RTL change
 needs a reason from a report, a review finding or a failing test. The top's
 size stays a known miss (section 6.5): its own logic is about four times
