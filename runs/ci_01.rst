@@ -71,3 +71,7 @@ is drawn in its place. The following table gives the mutant verdicts.
 The top's survivor still has no killing test (Bench 02 gives the
 reasoning). The lock check again found no locked copy beside the clone
 and was not judged.
+
+It passed again on a clean clone of commit 3ea1014, which holds the
+layout-flow changes of Top routes 03 to 05, in 1,070 s (20 passed, 0
+failed).
