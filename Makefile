@@ -60,6 +60,22 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# An output that a stage writes again unchanged keeps its date, so that the
+# stages behind it are not redone. The stage's own target is then a marker
+# that is touched at every run, since an output older than the stamp would
+# otherwise send make back to the stage each time.
+# $(1) files
+define keep_dates_before
+	@for file in $(1); do if test -f $$file; then cp -p $$file $$file.before; else rm -f $$file.before; fi; done
+endef
+
+define keep_dates_after
+	@for file in $(1); do \
+	  if test -f $$file.before && cmp -s $$file $$file.before; then touch -r $$file.before $$file; fi; \
+	  rm -f $$file.before; \
+	done
+endef
+
 # ----------------------------------------------------------------------------
 # Synthesis of the bank
 # ----------------------------------------------------------------------------
@@ -69,8 +85,12 @@ BANK_SYNTH_INPUTS := $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk
 $(BANK_SYNTH)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(BANK_SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
-$(BANK_SYNTH)/bev_bank.v: $(BANK_SYNTH)/inputs.sha
+$(BANK_SYNTH)/synth.done: $(BANK_SYNTH)/inputs.sha
 	$(call synthesize,bev_bank,$(BANK_SYNTH),$(BANK_SDC),$(BANK_RTL),$(BANK_RAM_LIB),$(BANK_RAM_LEF),)
+	@touch $@
+
+$(BANK_SYNTH)/bev_bank.v: $(BANK_SYNTH)/synth.done
+	@test -f $@
 
 $(BANK_SYNTH)/cell_mix.txt: $(BANK_SYNTH)/bev_bank.v scripts/cell_mix.tcl
 	tclsh scripts/cell_mix.tcl $< > $@.new || (cat $@.new; false)
@@ -98,8 +118,12 @@ $(TOP_SYNTH)/inputs.sha: FORCE $(TOP_BANK_VIEW)
 # synchronizers' test bypass stays a mux of its own.
 TOP_KEEP := u_core_reset u_ring_reset
 
-$(TOP_SYNTH)/bev_gather.v: $(TOP_SYNTH)/inputs.sha
+$(TOP_SYNTH)/synth.done: $(TOP_SYNTH)/inputs.sha
 	$(call synthesize,bev_gather,$(TOP_SYNTH),$(TOP_SDC),$(TOP_SYNTH_RTL),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BOXES),$(TOP_KEEP))
+	@touch $@
+
+$(TOP_SYNTH)/bev_gather.v: $(TOP_SYNTH)/synth.done
+	@test -f $@
 
 $(TOP_SYNTH)/cell_mix.txt: $(TOP_SYNTH)/bev_gather.v scripts/cell_mix.tcl
 	tclsh scripts/cell_mix.tcl $< > $@.new || (cat $@.new; false)

@@ -100,3 +100,43 @@ chains each, chains 16 to 29 to the top's own ``core_clk`` logic and chains
 30 and 31 to its ``ring_clk`` logic. Chains invert,
 because the kit's scan flop has only an inverted output. Chain lengths are
 at most 1,000 flops.
+
+8. Hand-off views
+=================
+
+``make handoff`` writes the views of both levels to ``build/handoff``, one
+folder a level, with a ``SHA256SUMS`` file over all of them. The bank's
+views serve a flat check of the top or a rebuild of it. The top's views
+serve the SoC.
+
+.. table:: Hand-off views of each level
+
+   ==============================  ============================================
+   File                            Content
+   ==============================  ============================================
+   ``LEVEL.gds``                   layout, with the bank and kit cells merged
+   ``LEVEL.lef``                   abstract of the routed layout
+   ``LEVEL_slow.lib``,             timing models at SS, TT and FF, each
+   ``LEVEL_typical.lib``,          written with one corner loaded
+   ``LEVEL_fast.lib``
+   ``LEVEL.v``                     routed netlist
+   ``LEVEL.spef``                  parasitics of the routed layout
+   ``LEVEL_func.sdc``,             constraints of each mode, written out from
+   ``LEVEL_shift.sdc``             the routed design as plain SDC
+   ``LEVEL_pins.csv``              signal pins in order along each edge, with
+                                   layer and centre
+   ==============================  ============================================
+
+The timing models hold the scan arcs, which the functional constraints
+disable by case analysis. They are written without a driving cell on the
+inputs, so the SoC's own drivers count once.
+
+The top's outline is an L. Its abstract gives the bounding box as the
+macro's size, and every blockage as the L-shaped polygon, so that the
+notch stays open for the vision DSP and for wires on every layer. The SoC's
+floorplan must let the DSP overlap the macro's bounding box in the notch.
+
+In the written constraints, each port budget names a port register's
+clock pin as its reference (``-reference_pin``) in place of the mean clock
+arrival of section 4. The file ``flat_timing.txt`` gives the flat timing of the top with its four
+banks at SS and FF that confirmed the bank's budgets.

@@ -33,12 +33,13 @@ PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
 FLOW_BANK_LIB=$(BANK_FLOW)/bev_bank.lib FLOW_BANK_SUMMARY=$(BANK_FLOW)/reports/placed_summary.txt
 endef
 
-# $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) corners
+# $(1) level, $(2) build folder, $(3) stage, $(4) script, $(5) corners,
+# $(6) further settings
 define run_stage
 	@mkdir -p $(2)/logs
 	@echo "== $(1) $(3)"
 	$(call flow_env,$(1),$(2),$($(1)_NETLIST),$($(1)_SDC)) \
-	  $(if $(5),FLOW_CORNERS="$(5)" FLOW_BANK_VIEWS=$(BANK_FLOW)) \
+	  $(if $(5),FLOW_CORNERS="$(5)" FLOW_BANK_VIEWS=$(BANK_FLOW)) $(6) \
 	  $(PNR) -exit -threads $(PNR_THREADS) $(4) > $(2)/logs/$(3).log 2>&1 \
 	  || (tail -40 $(2)/logs/$(3).log; false)
 endef
@@ -48,68 +49,95 @@ bev_bank_SDC       := $(BANK_SDC)
 bev_gather_NETLIST := $(TOP_NETLIST)
 bev_gather_SDC     := $(TOP_SDC)
 
-bev_bank_DIR   := bank
-bev_gather_DIR := top
+bev_bank_DIR    := bank
+bev_gather_DIR  := top
+bev_bank_FLOW   := $(BANK_FLOW)
+bev_gather_FLOW := $(TOP_FLOW)
 
-# Stages whose script differs between the levels
-LEVEL_STAGES := 1_floorplan:floorplan 2_pins:pins 3_macros:macros 4_grid:grid
-SHARED_STAGES := 5_taps:taps 6_scan_swap:scan_swap 7_global_place:global_place \
-                 8_scan_stitch:scan_stitch 9_detail_place:detail_place
+# Stage stamps
+#
+# A stage is redone when the content of its scripts and settings changes,
+# not their dates, so that a build folder kept from an earlier checkout is
+# reused. A stamp is rewritten only when its hash moves. The databases
+# between stages go by date, since only the flow writes them.
+# $(1) build folder, $(2) stage, $(3) files
+define stage_stamp
+$(1)/stamps/$(2).sha: FORCE
+	$$(call content_stamp,$$@,$(3),$(PNR_SETTINGS) threads $(PNR_THREADS) corners $(ROUTE_CORNERS))
+endef
+
+# $(1) level, $(2) build folder
+define level_stamps
+$(call stage_stamp,$(2),1_floorplan,$($(1)_SDC) flow/common.tcl flow/$($(1)_DIR)/settings.tcl flow/$($(1)_DIR)/floorplan.tcl)
+$(call stage_stamp,$(2),2_pins,flow/$($(1)_DIR)/pins.tcl)
+$(call stage_stamp,$(2),3_macros,flow/$($(1)_DIR)/macros.tcl)
+$(call stage_stamp,$(2),4_grid,flow/$($(1)_DIR)/grid.tcl)
+$(call stage_stamp,$(2),5_taps,flow/taps.tcl)
+$(call stage_stamp,$(2),6_scan_swap,flow/scan_swap.tcl)
+$(call stage_stamp,$(2),7_global_place,flow/global_place.tcl)
+$(call stage_stamp,$(2),8_scan_stitch,flow/scan_stitch.tcl)
+$(call stage_stamp,$(2),9_detail_place,flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
+$(call stage_stamp,$(2),10_report,flow/report.tcl)
+$(call stage_stamp,$(2),10_cts,flow/clock_tree.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
+$(call stage_stamp,$(2),11_global_route,flow/global_route.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl))
+$(call stage_stamp,$(2),12_detail_route,flow/detail_route.tcl)
+$(call stage_stamp,$(2),13_finish,flow/finish.tcl $(wildcard $(FLOW_HOOKS)/routed_repair.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
+$(call stage_stamp,$(2),15_report,flow/final_report.tcl)
+$(call stage_stamp,$(2),14_gds,flow/gds_merge.py)
+endef
 
 # $(1) level, $(2) build folder
 define level_rules
-$(2)/1_floorplan.odb: $($(1)_NETLIST) $($(1)_SDC) flow/common.tcl \
-    flow/$($(1)_DIR)/settings.tcl flow/$($(1)_DIR)/floorplan.tcl
+$(2)/1_floorplan.odb: $($(1)_NETLIST) $(2)/stamps/1_floorplan.sha
 	$$(call run_stage,$(1),$(2),1_floorplan,flow/$($(1)_DIR)/floorplan.tcl)
 
-$(2)/2_pins.odb: $(2)/1_floorplan.odb flow/$($(1)_DIR)/pins.tcl
+$(2)/2_pins.odb: $(2)/1_floorplan.odb $(2)/stamps/2_pins.sha
 	$$(call run_stage,$(1),$(2),2_pins,flow/$($(1)_DIR)/pins.tcl)
 
-$(2)/3_macros.odb: $(2)/2_pins.odb flow/$($(1)_DIR)/macros.tcl
+$(2)/3_macros.odb: $(2)/2_pins.odb $(2)/stamps/3_macros.sha
 	$$(call run_stage,$(1),$(2),3_macros,flow/$($(1)_DIR)/macros.tcl)
 
-$(2)/4_grid.odb: $(2)/3_macros.odb flow/$($(1)_DIR)/grid.tcl
+$(2)/4_grid.odb: $(2)/3_macros.odb $(2)/stamps/4_grid.sha
 	$$(call run_stage,$(1),$(2),4_grid,flow/$($(1)_DIR)/grid.tcl)
 
-$(2)/5_taps.odb: $(2)/4_grid.odb flow/taps.tcl
+$(2)/5_taps.odb: $(2)/4_grid.odb $(2)/stamps/5_taps.sha
 	$$(call run_stage,$(1),$(2),5_taps,flow/taps.tcl)
 
-$(2)/6_scan_swap.odb: $(2)/5_taps.odb flow/scan_swap.tcl
+$(2)/6_scan_swap.odb: $(2)/5_taps.odb $(2)/stamps/6_scan_swap.sha
 	$$(call run_stage,$(1),$(2),6_scan_swap,flow/scan_swap.tcl)
 
-$(2)/7_global_place.odb: $(2)/6_scan_swap.odb flow/global_place.tcl
+$(2)/7_global_place.odb: $(2)/6_scan_swap.odb $(2)/stamps/7_global_place.sha
 	$$(call run_stage,$(1),$(2),7_global_place,flow/global_place.tcl)
 
-$(2)/8_scan_stitch.odb: $(2)/7_global_place.odb flow/scan_stitch.tcl
+$(2)/8_scan_stitch.odb: $(2)/7_global_place.odb $(2)/stamps/8_scan_stitch.sha
 	$$(call run_stage,$(1),$(2),8_scan_stitch,flow/scan_stitch.tcl)
 
-$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) \
-    $(wildcard flow/$($(1)_DIR)/repeaters.tcl)
+$(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb $(2)/stamps/9_detail_place.sha
 	$$(call run_stage,$(1),$(2),9_detail_place,flow/detail_place.tcl)
 
-$(2)/placed.def: $(2)/9_detail_place.odb flow/report.tcl
+$(2)/placed.def: $(2)/9_detail_place.odb $(2)/stamps/10_report.sha
 	$$(call run_stage,$(1),$(2),10_report,flow/report.tcl)
 
-$(2)/10_cts.odb: $(2)/9_detail_place.odb flow/clock_tree.tcl $(wildcard flow/$($(1)_DIR)/repeaters.tcl)
+$(2)/10_cts.odb: $(2)/9_detail_place.odb $(2)/stamps/10_cts.sha
 	$$(call run_stage,$(1),$(2),10_cts,flow/clock_tree.tcl,$(ROUTE_CORNERS))
 
-$(2)/11_global_route.odb: $(2)/10_cts.odb flow/global_route.tcl
+$(2)/11_global_route.odb: $(2)/10_cts.odb $(2)/stamps/11_global_route.sha
 	$$(call run_stage,$(1),$(2),11_global_route,flow/global_route.tcl,$(ROUTE_CORNERS))
 
-$(2)/12_detail_route.odb: $(2)/11_global_route.odb flow/detail_route.tcl
+$(2)/12_detail_route.odb: $(2)/11_global_route.odb $(2)/stamps/12_detail_route.sha
 	$$(call run_stage,$(1),$(2),12_detail_route,flow/detail_route.tcl,$(ROUTE_CORNERS))
 
-$(2)/13_finish.odb: $(2)/12_detail_route.odb flow/finish.tcl $(wildcard $(FLOW_HOOKS)/routed_repair.tcl)
+$(2)/13_finish.odb: $(2)/12_detail_route.odb $(2)/stamps/13_finish.sha
 	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
 # Written by the finish stage. The recipe makes make read their dates again
 # once that stage has run, so that the GDS follows a new DEF.
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/13_finish.odb
 	@test -f $$@ || (echo "the finish stage wrote no $$@"; false)
 
-$(2)/reports/final_summary.txt: $(2)/13_finish.odb flow/final_report.tcl
+$(2)/reports/final_summary.txt: $(2)/13_finish.odb $(2)/stamps/15_report.sha
 	$$(call run_stage,$(1),$(2),15_report,flow/final_report.tcl,$(ROUTE_CORNERS))
 
-$(2)/final.gds: $(2)/final.def flow/gds_merge.py
+$(2)/final.gds: $(2)/final.def $(2)/stamps/14_gds.sha
 	MERGE_TOP=$(1) MERGE_DEF=$(2)/final.def MERGE_OUT=$$@ \
 	MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt MERGE_ALLOW_EMPTY='fake.*' \
 	MERGE_LEFS="$$(KIT_LEFS) $$($(1)_MACRO_LEFS)" MERGE_GDS="$$(KIT_GDS) $$($(1)_MACRO_GDS)" \
@@ -127,26 +155,61 @@ bev_bank_MACRO_GDS    :=
 bev_gather_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_FLOW)/bev_bank.lef
 bev_gather_MACRO_GDS  := $(BANK_FLOW)/final.gds
 
+$(eval $(call level_stamps,bev_bank,$(BANK_FLOW)))
+$(eval $(call level_stamps,bev_gather,$(TOP_FLOW)))
 $(eval $(call level_rules,bev_bank,$(BANK_FLOW)))
 $(eval $(call level_rules,bev_gather,$(TOP_FLOW)))
+$(eval $(call stage_stamp,$(BANK_FLOW),11_views,flow/views.tcl))
 
 # The top reads the bank's placed abstract and timing view.
-$(BANK_FLOW)/bev_bank.lib: $(BANK_FLOW)/placed.def flow/views.tcl
+$(BANK_FLOW)/placed_views.done: $(BANK_FLOW)/placed.def $(BANK_FLOW)/stamps/11_views.sha
+	$(call keep_dates_before,$(BANK_FLOW)/bev_bank.lib $(BANK_FLOW)/bev_bank.lef)
 	$(call run_stage,bev_bank,$(BANK_FLOW),11_views,flow/views.tcl)
-$(BANK_FLOW)/bev_bank.lef: $(BANK_FLOW)/bev_bank.lib
+	$(call keep_dates_after,$(BANK_FLOW)/bev_bank.lib $(BANK_FLOW)/bev_bank.lef)
+	@touch $@
+$(BANK_FLOW)/bev_bank.lib $(BANK_FLOW)/bev_bank.lef: $(BANK_FLOW)/placed_views.done
+	@test -f $@
 $(TOP_FLOW)/1_floorplan.odb: $(BANK_FLOW)/bev_bank.lef $(BANK_FLOW)/bev_bank.lib
 
-# The routed bank's timing views, one corner a session, and its routed
-# abstract, which must match the placed one that the top was laid out with.
-BANK_VIEWS := $(foreach corner,slow typical fast,$(BANK_FLOW)/bev_bank_$(corner).lib)
-$(BANK_FLOW)/bev_bank_%.lib: $(BANK_FLOW)/13_finish.odb flow/routed_views.tcl
-	$(call run_stage,bev_bank,$(BANK_FLOW),14_views_$*,flow/routed_views.tcl,$*)
-$(BANK_FLOW)/bev_bank_routed.lef: $(BANK_FLOW)/bev_bank_slow.lib
-	@cmp -s $@ $(BANK_FLOW)/bev_bank.lef \
-	  || (echo "the routed bank abstract differs from the placed one"; diff $@ $(BANK_FLOW)/bev_bank.lef | head; false)
+# Routed timing views of each level, one corner a session. The slow
+# corner's session also writes the routed abstract and the pin table.
+VIEW_CORNERS := slow typical fast
+
+# $(1) level, $(2) build folder
+define level_views
+$(call stage_stamp,$(2),14_views,flow/routed_views.tcl)
+
+$(2)/views_%.done: $(2)/13_finish.odb $(2)/stamps/14_views.sha
+	$$(call keep_dates_before,$(2)/$(1)_$$*.lib $(2)/$(1)_routed.lef $(2)/$(1)_pins.csv)
+	$$(call run_stage,$(1),$(2),14_views_$$*,flow/routed_views.tcl,$$*)
+	$$(call keep_dates_after,$(2)/$(1)_$$*.lib $(2)/$(1)_routed.lef $(2)/$(1)_pins.csv)
+	@touch $$@
+
+$(2)/$(1)_%.lib: $(2)/views_%.done
+	@test -f $$@
+
+$(2)/$(1)_routed.lef $(2)/$(1)_pins.csv: $(2)/$(1)_slow.lib
+	@test -f $$@
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(2)/views_$(corner).done)
+endef
+
+$(eval $(call level_views,bev_bank,$(BANK_FLOW)))
+$(eval $(call level_views,bev_gather,$(TOP_FLOW)))
+
+# The routed bank abstract must match the placed one that the top was laid
+# out with.
+BANK_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BANK_FLOW)/bev_bank_$(corner).lib)
+TOP_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(TOP_FLOW)/bev_gather_$(corner).lib)
+
+.PHONY: bank-routed-abstract
+bank-routed-abstract: $(BANK_FLOW)/bev_bank_routed.lef $(BANK_FLOW)/bev_bank.lef
+	@cmp -s $(BANK_FLOW)/bev_bank_routed.lef $(BANK_FLOW)/bev_bank.lef \
+	  || (echo "the routed bank abstract differs from the placed one"; \
+	      diff $(BANK_FLOW)/bev_bank_routed.lef $(BANK_FLOW)/bev_bank.lef | head; false)
 
 # The top's clock tree balances against the routed bank.
-$(TOP_FLOW)/10_cts.odb: $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
+$(TOP_FLOW)/10_cts.odb: $(BANK_VIEWS) | bank-routed-abstract
 $(TOP_FLOW)/final.gds: $(BANK_FLOW)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -158,7 +221,7 @@ $(TOP_FLOW)/final.gds: $(BANK_FLOW)/final.gds
 
 bank-global-place: $(BANK_FLOW)/7_global_place.odb
 bank-place: $(BANK_FLOW)/placed.def $(BANK_FLOW)/bev_bank.lib
-bank-route: $(BANK_FLOW)/final.gds $(BANK_FLOW)/reports/final_summary.txt $(BANK_VIEWS) $(BANK_FLOW)/bev_bank_routed.lef
+bank-route: $(BANK_FLOW)/final.gds $(BANK_FLOW)/reports/final_summary.txt $(BANK_VIEWS) bank-routed-abstract
 top-route: $(TOP_FLOW)/final.gds $(TOP_FLOW)/reports/final_summary.txt
 route: bank-route top-route
 top-place: $(TOP_FLOW)/placed.def
@@ -217,3 +280,49 @@ flat-timing: $(TOP_FLOW)/final.spef $(BANK_FLOW)/final.spef
 	    $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 || status=1; \
 	  grep -h "^flat" $(FLAT_OUT)/$$corner.log || { tail -5 $(FLAT_OUT)/$$corner.log; status=1; }; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's GDS, abstract, timing views by corner, netlist, parasitics,
+# constraints by mode written out plain, and pin table, under the level's
+# name, with the flat timing that confirmed the bank's budgets.
+HANDOFF     := build/handoff
+SDC_MODES   := func shift
+
+# $(1) level, $(2) build folder, $(3) mode
+define mode_constraints
+$(2)/$(1)_$(3).sdc: $(2)/13_finish.odb $(2)/stamps/16_sdc.sha
+	$$(call run_stage,$(1),$(2),16_sdc_$(3),flow/handoff_sdc.tcl,slow,HANDOFF_MODE=$(3))
+endef
+
+$(foreach level,bev_bank bev_gather,$(foreach mode,$(SDC_MODES), \
+  $(eval $(call mode_constraints,$(level),$($(level)_FLOW),$(mode)))))
+$(eval $(call stage_stamp,$(BANK_FLOW),16_sdc,flow/handoff_sdc.tcl))
+$(eval $(call stage_stamp,$(TOP_FLOW),16_sdc,flow/handoff_sdc.tcl))
+
+# $(1) level, $(2) build folder
+handoff_views = $(2)/final.gds $(2)/$(1)_routed.lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) \
+                $(2)/final.v $(2)/final.spef $(foreach mode,$(SDC_MODES),$(2)/$(1)_$(mode).sdc) $(2)/$(1)_pins.csv
+
+# $(1) level, $(2) build folder
+define copy_views
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(1)_routed.lef $(HANDOFF)/$(1)/$(1).lef
+	cp $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(foreach mode,$(SDC_MODES),$(2)/$(1)_$(mode).sdc) $(2)/$(1)_pins.csv $(HANDOFF)/$(1)/
+endef
+
+.PHONY: handoff
+handoff: $(call handoff_views,bev_bank,$(BANK_FLOW)) $(call handoff_views,bev_gather,$(TOP_FLOW)) \
+    bank-routed-abstract flat-timing
+	rm -rf $(HANDOFF)
+	$(call copy_views,bev_bank,$(BANK_FLOW))
+	$(call copy_views,bev_gather,$(TOP_FLOW))
+	cat $(FLAT_OUT)/summary_slow.txt $(FLAT_OUT)/summary_fast.txt > $(HANDOFF)/flat_timing.txt
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/flat_timing.txt; echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && ls -R
