@@ -8,6 +8,9 @@ PNR           := laypnr
 # Tool settings that the layout stages source at named points
 FLOW_HOOKS    := tools/hooks
 
+# A new release of the layout tool redoes every layout stage.
+PNR_SETTINGS  := tool $(shell $(PNR) --version 2>/dev/null)
+
 SDC_HELPER_DIR := /opt/signoff
 LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
 
