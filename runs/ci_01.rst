@@ -75,3 +75,7 @@ and was not judged.
 It passed again on a clean clone of commit 3ea1014, which holds the
 layout-flow changes of Top routes 03 to 05, in 1,070 s (20 passed, 0
 failed).
+
+It passed again on a clean clone of commit 95324d0, which stamps the
+layout stages by content and adds the hand-off views, in 1,023 s (20
+passed, 0 failed).

@@ -80,5 +80,11 @@ The flat timing in the hand-off repeated the earlier figures:
    flat slow setup 24.3 ps, hold 21.4 ps, total negative 0.0 ps
    flat fast setup 208.1 ps, hold 7.8 ps, total negative 0.0 ps
 
+A clean clone of commit 95324d0 with an empty build folder then ran
+``make route handoff`` at 8 threads in 23 min 11 s. Every hand-off view
+matched the checksums of the build above except the two GDS files, whose
+headers carry the date, and KLayout's layout comparison found those equal
+too.
+
 The top's abstract and timing views have not been read back by another
 tool, and ``signoff`` does not judge the hand-off views.
