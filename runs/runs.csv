@@ -18,3 +18,6 @@ top_route_03,bev_gather,routed,33.2,0,6.9,,0,,
 top_place_08,bev_gather,placed,51.4,0,,1,,12683.7,55.15
 top_route_04,bev_gather,routed,24.8,0,7.8,,0,,
 top_route_05,bev_gather,routed,24.8,0,7.8,,0,,
+top_place_09a,bev_gather,placed,39.6,0,,3,,,
+top_place_09b,bev_gather,global_placed,,,,,,,
+top_place_09c,bev_gather,placed,56.2,0,,9,,,
