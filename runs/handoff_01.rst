@@ -86,5 +86,7 @@ matched the checksums of the build above except the two GDS files, whose
 headers carry the date, and KLayout's layout comparison found those equal
 too.
 
-The top's abstract and timing views have not been read back by another
-tool, and ``signoff`` does not judge the hand-off views.
+OpenROAD read both abstracts and all six timing views back without a
+warning: the top's macro has 595 pins and 40 blockage shapes, the L as
+two rectangles on each of 20 layers, with the notch free. No SoC floorplan was built on them, and ``signoff``
+does not judge the hand-off views.
