@@ -21,3 +21,4 @@ top_route_05,bev_gather,routed,24.8,0,7.8,,0,,
 top_place_09a,bev_gather,placed,39.6,0,,3,,,
 top_place_09b,bev_gather,global_placed,,,,,,,
 top_place_09c,bev_gather,placed,56.2,0,,9,,,
+top_route_06,bev_gather,detail_routed,-25.2,,-6.1,,167,,
