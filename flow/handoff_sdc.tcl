@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# The constraints select their mode by name and take the budget helpers of
+# The constraints select their mode by name and take the budget procedures of
 # the sign-off installation. Written out from the routed design, they stand
 # alone: every budget is a plain number and the clocks are propagated.
 set mode $::env(HANDOFF_MODE)

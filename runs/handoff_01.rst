@@ -13,11 +13,11 @@ The layout stages were redone by the dates of their scripts. A build
 folder kept from another checkout, whose files all carry the checkout's
 date, was then laid out again from the floorplan, and the bank's finish
 stage had been kept out of date by hand after the top's detour step was
-added to the shared finish script. Synthesis kept an unchanged netlist's
+added to the finish script that both levels use. Synthesis kept an unchanged netlist's
 date but was then started again at every later make, since the netlist
 stayed older than its stamp. The hand-off views of the specification
 (abstract and timing views of the top, constraints without the sign-off
-helpers, the bank's pin order) were not built.
+procedures, the bank's pin order) were not built.
 
 2. Changes
 ==========
