@@ -22,3 +22,5 @@ top_place_09a,bev_gather,placed,39.6,0,,3,,,
 top_place_09b,bev_gather,global_placed,,,,,,,
 top_place_09c,bev_gather,placed,56.2,0,,9,,,
 top_route_06,bev_gather,detail_routed,-25.2,,-6.1,,167,,
+top_place_10a,bev_gather,placed,49.5,0,,7,,,
+top_place_10b,bev_gather,placed,56.5,0,,4,,,
