@@ -35,11 +35,34 @@ cameras' bank masks are disjoint.
 The RTL is frozen. The routed runs of both levels (Bank routes 01 and 02,
 Top routes 02 to 05) and the whole sign-off runs called for no RTL change:
 the slew, IR-drop and scan-port misses were closed in the floorplan, the
-power grid, the layout flow and the constraints, and the register that the rtl check could not pair is a
-naming difference of synthesis that equivalence proves. A later RTL change
-needs a reason from a report, a review finding or a failing test. The top's
-size stays a known miss (section 6.5): its own logic is about four times
-the plan's estimate, and cutting it would cut function.
+power grid, the layout flow and the constraints, and the register that the
+rtl check could not pair is a naming difference of synthesis that
+equivalence proves. A later RTL change needs a reason from a report, a
+review finding or a failing test.
+
+1.2 Size
+--------
+
+The planned sizes were corrected after trial synthesis with ``LANES`` = 2.
+The first estimates split the unit wrongly between the levels, because the
+separable blend halves the bank and the lanes and the accumulator are
+larger than estimated, while the unit's total stays near the first
+estimate. The following table gives both plans and the synthesized counts.
+
+.. table:: Planned and synthesized sizes
+
+   ======================  ==============  ==============  ===============  ==================
+   Level                   First estimate  Corrected plan  Ceiling          Synthesized
+   ======================  ==============  ==============  ===============  ==================
+   ``bev_bank``, each      24,000 cells    12,000 cells    24,000 cells     11,893 cells
+   ``bev_gather``, own     17,000 cells    68,000 cells    136,000 cells    68,163 cells
+   Unit, synthesized       113,000 cells   116,000 cells                    115,735 cells
+   ======================  ==============  ==============  ===============  ==================
+
+Each lane takes about 14,000 cells and the accumulator about 18,400
+(synthesis record). The placed unit holds 136,733 cells, with the clock
+trees, repair buffers, taps and scan swaps (Bank placement 04, Top
+placement 08).
 
 2. Units
 ========
@@ -218,6 +241,11 @@ core 111.24 um wide; the four RAMs with their two pin columns need only
 (1,701.2 um2), the taps (about 85.8 um2) and the RAMs (5,617.9 um2) fill
 54% of the core, which gives 123.12 um. With a 1.08 um margin the die is
 113.40 x 125.28 um (14,206.8 um2), for a planned utilization of 54.07%.
+Placed, the bank holds 7,582.2 um2 in a 13,695.9 um2 core (55.36%, Bank
+placement 04). The limit on the die area is the outline that the 54% target
+gives for that content with the width kept: a core of 14,041 um2 is 126.22
+um high at 111.24 um, so the die is 113.40 x 128.38 um, or 14,560 um2. The
+bank's die is 2.4% smaller than that.
 The RAMs stand along the north edge, RAMs 0 and 2 facing the west logic
 column and RAMs 1 and 3 the east one, and the datapath runs along the south
 edge under them.
@@ -237,6 +265,13 @@ halos and the stack's steps. The bounding box is 233.82 x 464.94 um
 (108,712 um2) and the L-shaped core 80,029.5 um2, for a planned utilization
 of 52.43% (Top placement 05).
 
+Placed, the top holds 44,136 um2 of cells, taps, park RAMs and bank
+contents in that core (55.15%, Top placement 08). At the 53% target the
+same content needs a core of 83,276 um2. With the notch kept a quarter of
+the box and the core's share of the box as today (80,029.5 of 108,712 um2),
+that core needs a bounding box of 113,100 um2, which is the limit on the
+die area. The top's box is 3.9% smaller than that.
+
 6.5 Utilization
 ---------------
 
@@ -244,10 +279,12 @@ Utilization counts standard cells (taps included, fill and decap left out)
 and macros over the core area. At the top the core is the L-shaped area,
 and each bank counts with its own contents. The targets are 54% in the bank
 and 53% at the top. The quadrant beside the notch leaves about half a bank
-of top area whatever the stack, so the plan expected the top to fall short
-of its target. The top's own logic came out at about four times the plan's
-17,000 cells, which fills that area, so the placed top holds 55.15%
-(Top placements 06 and 08).
+of top area whatever the stack, so the first plan expected the top to fall
+short of its target. With the corrected size (section 1.2) the top's own
+logic fills that area. Both levels are placed above their targets, the bank
+at 55.36% (Bank placement 04) and the top at 55.15% (Top placement 08), and
+each die lies inside the outline that its target gives (sections 6.3 and
+6.4).
 
 6.6 Port budgets of the bank
 ----------------------------
