@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-open_stage 13_finish
+open_stage 14_eco
 read_spef $build_dir/final.spef
 set reports $build_dir/reports
 
@@ -25,17 +25,10 @@ report_checks -path_delay min -corner $hold_corner -group_path_count 10 -format 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_skew > $reports/final_skew.rpt
 
-# The router's last report: that of a further route in the finish stage
-# where one ran, else the detailed route's. With neither the count is not
-# known, and the stage stops.
-set route_report ""
-foreach name {finish_drc.rpt route_drc.rpt} {
-  if {[file exists $reports/$name] && [file mtime $reports/$name] <= [file mtime $build_dir/13_finish.odb]} {
-    set route_report $reports/$name
-    break
-  }
-}
-if {$route_report eq ""} {
+# The router's last report is the ECO stage's check. Without it the count
+# is not known, and the stage stops.
+set route_report $reports/eco_drc.rpt
+if {![file exists $route_report] || [file mtime $route_report] > [file mtime $build_dir/14_eco.odb]} {
   error "final_report.tcl: no router report of this layout"
 }
 set file [open $route_report]

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl: routed repair, fillers, final views and parasitics
+# finish.tcl: routed repair, fillers and parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -39,21 +39,18 @@ check_placement -verbose
 check_supplies
 
 # ----------------------------------------------------------------------------
-# Views
+# Checkpoint
 # ----------------------------------------------------------------------------
 
 # A level's fences have served the last legalization. The repeater band's
 # exclusive fence stops the placement check of the written layout (a range
-# fault in check_placement), so the final views carry it no longer.
+# fault in check_placement), so the routed database carries it no longer.
 if {[file exists $level_repeaters]} {
   unfence_band
 }
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# The database is written ahead of extraction, which drops the router's
+# patches. The ECO stage starts from these parasitics.
 save_stage 13_finish
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-
 extract_parasitics -ext_model_file $rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/finish.spef

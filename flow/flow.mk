@@ -16,7 +16,7 @@ BANK_FLOW     := build/bev_bank/flow
 TOP_FLOW      := build/bev_gather/flow
 FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
                  7_global_place 8_scan_stitch 9_detail_place 10_cts 11_global_route \
-                 12_detail_route 13_finish
+                 12_detail_route 13_finish 14_eco
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one.
@@ -82,8 +82,9 @@ $(call stage_stamp,$(2),10_cts,flow/clock_tree.tcl $(wildcard $(FLOW_HOOKS)/repa
 $(call stage_stamp,$(2),11_global_route,flow/global_route.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl))
 $(call stage_stamp,$(2),12_detail_route,flow/detail_route.tcl)
 $(call stage_stamp,$(2),13_finish,flow/finish.tcl $(wildcard $(FLOW_HOOKS)/routed_repair.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
-$(call stage_stamp,$(2),15_report,flow/final_report.tcl)
-$(call stage_stamp,$(2),14_gds,flow/gds_merge.py)
+$(call stage_stamp,$(2),14_eco,flow/eco.tcl flow/$($(1)_DIR)/eco_changes.tcl)
+$(call stage_stamp,$(2),16_report,flow/final_report.tcl)
+$(call stage_stamp,$(2),15_gds,flow/gds_merge.py)
 endef
 
 # $(1) level, $(2) build folder
@@ -129,20 +130,26 @@ $(2)/12_detail_route.odb: $(2)/11_global_route.odb $(2)/stamps/12_detail_route.s
 
 $(2)/13_finish.odb: $(2)/12_detail_route.odb $(2)/stamps/13_finish.sha
 	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
-# Written by the finish stage. The recipe makes make read their dates again
-# once that stage has run, so that the GDS follows a new DEF.
-$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/13_finish.odb
-	@test -f $$@ || (echo "the finish stage wrote no $$@"; false)
+# The ECO stage applies the level's list of changes, none or some, to the
+# finished database and writes the final views. Views that come out
+# unchanged keep their dates.
+$(2)/14_eco.odb: $(2)/13_finish.odb $(2)/stamps/14_eco.sha
+	$$(call keep_dates_before,$(2)/final.def $(2)/final.v $(2)/final.spef)
+	$$(call run_stage,$(1),$(2),14_eco,flow/eco.tcl,$(ROUTE_CORNERS),FLOW_ECO_CHANGES=flow/$($(1)_DIR)/eco_changes.tcl)
+	$$(call keep_dates_after,$(2)/final.def $(2)/final.v $(2)/final.spef)
+	@cat $(2)/reports/eco_summary.txt
+$(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/14_eco.odb
+	@test -f $$@ || (echo "the ECO stage wrote no $$@"; false)
 
-$(2)/reports/final_summary.txt: $(2)/13_finish.odb $(2)/stamps/15_report.sha
-	$$(call run_stage,$(1),$(2),15_report,flow/final_report.tcl,$(ROUTE_CORNERS))
+$(2)/reports/final_summary.txt: $(2)/14_eco.odb $(2)/stamps/16_report.sha
+	$$(call run_stage,$(1),$(2),16_report,flow/final_report.tcl,$(ROUTE_CORNERS))
 
-$(2)/final.gds: $(2)/final.def $(2)/stamps/14_gds.sha
+$(2)/final.gds: $(2)/final.def $(2)/stamps/15_gds.sha
 	MERGE_TOP=$(1) MERGE_DEF=$(2)/final.def MERGE_OUT=$$@ \
 	MERGE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt MERGE_ALLOW_EMPTY='fake.*' \
 	MERGE_LEFS="$$(KIT_LEFS) $$($(1)_MACRO_LEFS)" MERGE_GDS="$$(KIT_GDS) $$($(1)_MACRO_GDS)" \
-	  $$(PYTHON_EXE) flow/gds_merge.py > $(2)/logs/14_gds.log 2>&1 || (tail -20 $(2)/logs/14_gds.log; false)
-	@tail -1 $(2)/logs/14_gds.log
+	  $$(PYTHON_EXE) flow/gds_merge.py > $(2)/logs/15_gds.log 2>&1 || (tail -20 $(2)/logs/15_gds.log; false)
+	@tail -1 $(2)/logs/15_gds.log
 endef
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -177,11 +184,11 @@ VIEW_CORNERS := slow typical fast
 
 # $(1) level, $(2) build folder
 define level_views
-$(call stage_stamp,$(2),14_views,flow/routed_views.tcl)
+$(call stage_stamp,$(2),15_views,flow/routed_views.tcl)
 
-$(2)/views_%.done: $(2)/13_finish.odb $(2)/stamps/14_views.sha
+$(2)/views_%.done: $(2)/14_eco.odb $(2)/stamps/15_views.sha
 	$$(call keep_dates_before,$(2)/$(1)_$$*.lib $(2)/$(1)_routed.lef $(2)/$(1)_pins.csv)
-	$$(call run_stage,$(1),$(2),14_views_$$*,flow/routed_views.tcl,$$*)
+	$$(call run_stage,$(1),$(2),15_views_$$*,flow/routed_views.tcl,$$*)
 	$$(call keep_dates_after,$(2)/$(1)_$$*.lib $(2)/$(1)_routed.lef $(2)/$(1)_pins.csv)
 	@touch $$@
 
@@ -226,6 +233,20 @@ top-route: $(TOP_FLOW)/final.gds $(TOP_FLOW)/reports/final_summary.txt
 route: bank-route top-route
 top-place: $(TOP_FLOW)/placed.def
 place: bank-place top-place
+
+# An ECO planned from one level's sign-off run, for example
+#   make eco-plan-top ECO_FROM=build/signoff/bev_gather
+# adds its changes to the level's list, and the next route applies them.
+.PHONY: eco-plan-bank eco-plan-top
+eco-plan-bank: $(BANK_FLOW)/13_finish.odb
+	@test -d "$(ECO_FROM)/timing" || (echo "ECO_FROM names no sign-off run folder"; false)
+	$(call run_stage,bev_bank,$(BANK_FLOW),14_eco_plan,flow/eco.tcl,$(ROUTE_CORNERS),FLOW_ECO_CHANGES=flow/bank/eco_changes.tcl ECO_REPORTS=$(ECO_FROM))
+	@grep "^eco:" $(BANK_FLOW)/logs/14_eco_plan.log
+
+eco-plan-top: $(TOP_FLOW)/13_finish.odb
+	@test -d "$(ECO_FROM)/timing" || (echo "ECO_FROM names no sign-off run folder"; false)
+	$(call run_stage,bev_gather,$(TOP_FLOW),14_eco_plan,flow/eco.tcl,$(ROUTE_CORNERS),FLOW_ECO_CHANGES=flow/top/eco_changes.tcl ECO_REPORTS=$(ECO_FROM))
+	@grep "^eco:" $(TOP_FLOW)/logs/14_eco_plan.log
 
 CHECK_FLOORPLAN = $(OPENROAD) -exit scripts/check_floorplan.tcl
 
@@ -281,6 +302,49 @@ flat-timing: $(TOP_FLOW)/final.spef $(BANK_FLOW)/final.spef
 	  grep -h "^flat" $(FLAT_OUT)/$$corner.log || { tail -5 $(FLAT_OUT)/$$corner.log; status=1; }; \
 	done; exit $$status
 
+# The clock arrival at each bank and at the top's own registers, the skew of
+# the bank's port registers to their partners, and every bank port group's
+# budget against its flat slack in the four placements. Both corners run at
+# once, each in a session of its own.
+HIER_OUT := build/bev_gather/hierarchy
+
+# $(1) corner, $(2) bank constraints, $(3) output folder
+hierarchy_run = PLATFORM_DIR=$(PLATFORM_DIR) HIER_CORNER=$(1) HIER_OUT=$(3) HIER_TOP=$(TOP_FLOW) \
+  HIER_BANK=$(BANK_FLOW) HIER_BANK_SDC=$(2) $(STA) -no_splash -exit scripts/hierarchy_clock.tcl \
+  > $(3)/$(1).log 2>&1
+
+.PHONY: hierarchy-clock hierarchy-clock-fault
+hierarchy-clock: $(TOP_FLOW)/final.spef $(BANK_FLOW)/final.spef
+	@mkdir -p $(HIER_OUT)
+	@rm -f $(HIER_OUT)/hierarchy_*.data $(HIER_OUT)/hierarchy.txt
+	@pids=""; for corner in $(FLAT_CORNERS); do \
+	  $(call hierarchy_run,$$corner,$(BANK_SDC),$(HIER_OUT)) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	  grep -h "^hierarchy" $(HIER_OUT)/$$corner.log || { tail -5 $(HIER_OUT)/$$corner.log; status=1; }; \
+	done; \
+	HIER_CORNER=combined HIER_OUT=$(HIER_OUT) tclsh scripts/hierarchy_clock.tcl || status=1; \
+	cat $(HIER_OUT)/hierarchy.txt || status=1; exit $$status
+
+# The fault copy of the bank's constraints has no hold budget on ret_*. The
+# report must fail, for that missing budget.
+HIER_FAULT := $(HIER_OUT)/fault
+
+hierarchy-clock-fault: $(BANK_FLOW)/final.spef
+	@mkdir -p $(HIER_FAULT)
+	sed '/set_output_delay.*-min -20/d' $(BANK_SDC) > $(HIER_FAULT)/bev_bank.sdc
+	@if cmp -s $(BANK_SDC) $(HIER_FAULT)/bev_bank.sdc; then \
+	  echo "the fault edit no longer matches $(BANK_SDC)"; exit 1; \
+	fi
+	@if $(call hierarchy_run,slow,$(HIER_FAULT)/bev_bank.sdc,$(HIER_FAULT)); then \
+	  echo "the hierarchy clock report passed a bank with no hold budget on ret_*"; exit 1; \
+	fi
+	@grep -h "^hierarchy clock:" $(HIER_FAULT)/slow.log || tail -5 $(HIER_FAULT)/slow.log
+	@grep -q "^hierarchy clock: ret_\* has no -min output delay" $(HIER_FAULT)/slow.log \
+	  || { echo "the hierarchy clock report failed the faulty bank for another cause"; exit 1; }
+	@echo "the hierarchy clock report failed the bank with no hold budget on ret_*, as it must"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -293,14 +357,14 @@ SDC_MODES   := func shift
 
 # $(1) level, $(2) build folder, $(3) mode
 define mode_constraints
-$(2)/$(1)_$(3).sdc: $(2)/13_finish.odb $(2)/stamps/16_sdc.sha
-	$$(call run_stage,$(1),$(2),16_sdc_$(3),flow/handoff_sdc.tcl,slow,HANDOFF_MODE=$(3))
+$(2)/$(1)_$(3).sdc: $(2)/14_eco.odb $(2)/stamps/17_sdc.sha
+	$$(call run_stage,$(1),$(2),17_sdc_$(3),flow/handoff_sdc.tcl,slow,HANDOFF_MODE=$(3))
 endef
 
 $(foreach level,bev_bank bev_gather,$(foreach mode,$(SDC_MODES), \
   $(eval $(call mode_constraints,$(level),$($(level)_FLOW),$(mode)))))
-$(eval $(call stage_stamp,$(BANK_FLOW),16_sdc,flow/handoff_sdc.tcl))
-$(eval $(call stage_stamp,$(TOP_FLOW),16_sdc,flow/handoff_sdc.tcl))
+$(eval $(call stage_stamp,$(BANK_FLOW),17_sdc,flow/handoff_sdc.tcl))
+$(eval $(call stage_stamp,$(TOP_FLOW),17_sdc,flow/handoff_sdc.tcl))
 
 # $(1) level, $(2) build folder
 handoff_views = $(2)/final.gds $(2)/$(1)_routed.lef $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib) \

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] common.tcl]
 # the sign-off installation. Written out from the routed design, they stand
 # alone: every budget is a plain number and the clocks are propagated.
 set mode $::env(HANDOFF_MODE)
-read_db $build_dir/13_finish.odb
+read_db $build_dir/14_eco.odb
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

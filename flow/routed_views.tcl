@@ -114,7 +114,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
-open_stage 13_finish
+open_stage 14_eco
 read_spef $build_dir/final.spef
 
 # The view keeps the scan arcs that the functional mode holds off.
