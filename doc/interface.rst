@@ -465,4 +465,22 @@ only its timing.
 From a lane request register to the accumulator input the latency is 8
 ``core_clk`` cycles for every bank, with no contention. A cell whose samples
 all hit resident tiles therefore has the same latency from ``cell_in`` to
-``bev_out`` whichever bank holds them.
+``bev_out`` whichever bank holds them. The edges are those of the block
+specification, section 4.
+
+The following table gives the latency that the per-bank latency run
+(``make latency-check``, harness ``tests/cases/latency_top.sv``) measured
+for each bank on the RTL. The run sends one sample at a time to a resident
+tile, matches it by its tag at every stage from ``u_xbar.lane_request_q``
+to ``u_accum.return_valid_q``, and fails on any other figure.
+
+.. table:: Measured latency from the lane request register to the accumulator input
+
+   ============  ===========  ===========  ============
+   Bank          Lane 0       Lane 1       Required
+   ============  ===========  ===========  ============
+   ``u_bank0``   8 cycles     8 cycles     8 cycles
+   ``u_bank1``   8 cycles     8 cycles     8 cycles
+   ``u_bank2``   8 cycles     8 cycles     8 cycles
+   ``u_bank3``   8 cycles     8 cycles     8 cycles
+   ============  ===========  ===========  ============
