@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift and four-state reset simulations
+# checks.mk: scan shift, reset and latency simulations
 # ============================================================================
 
 # Included by the top Makefile, or run alone with make -f tools/checks.mk.
@@ -27,6 +27,7 @@ PARK_RAM_LEF   ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_MODELS   := $(wildcard rtl/macros/*.sv)
 
 .PHONY: reset-x-check reset-x-check-bank reset-x-check-top reset-x-check-fault \
+        latency-check latency-check-fault \
         scan-shift scan-shift-bank scan-shift-top scan-shift-fault
 
 # ----------------------------------------------------------------------------
@@ -77,6 +78,55 @@ reset-x-check-fault:
 .PHONY: reset-x-fault-run
 reset-x-fault-run:
 	$(call reset_x_run,$(RESET_X_FAULT),reset_x_bank,$(subst rtl/bev_bank.sv,$(RESET_X_FAULT)/bev_bank.sv,$(RESET_X_BANK)),bev_bank)
+
+# ----------------------------------------------------------------------------
+# Bank latency
+# ----------------------------------------------------------------------------
+
+LATENCY_DIR   := $(CHECK_DIR)/latency
+LATENCY_FILES := rtl/bev_pkg.sv $(filter-out rtl/bev_pkg.sv,$(sort $(TOP_RTL) $(BANK_RTL))) \
+                 $(MACRO_MODELS) tb/bev_tb_pkg.sv tests/cases/latency_top.sv
+
+# The fill epoch has no reset, so from an unknown start every fill would be
+# unknown. The registers start at 0 instead.
+# $(1) run folder, $(2) sources
+define latency_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top latency_top --seed $(CHECK_SEED) --timescale 1ps/100fs --x-initial 0 \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(1)/sim.log 2>&1; \
+	  status=$$?; grep "^latency\|^sample\|^ERROR" $(1)/sim.log | head -40; \
+	  test $$status -eq 0 && grep -q "^latency: pass, 4 banks, [0-9]* cycles$$" $(1)/sim.log
+endef
+
+latency-check:
+	$(call latency_run,$(LATENCY_DIR),$(LATENCY_FILES))
+
+# The fault copy of the crossbar gives bank 0's return one more register,
+# on valid, tag and data alike. The check must fail bank 0 alone, at 9.
+LATENCY_FAULT := $(LATENCY_DIR)/fault
+
+latency-check-fault:
+	@mkdir -p $(LATENCY_FAULT)
+	sed -e 's/^  assign fill_data  = fill_data_q;$$/&\n  logic fault_valid_q; logic [4:0] fault_tag_q; logic [255:0] fault_data_q; always_ff @(posedge core_clk) begin fault_valid_q <= ret_valid[0]; fault_tag_q <= ret_tag[0]; fault_data_q <= ret_data[0]; end/' \
+	    -e 's/ret_valid_q <= ret_valid;/ret_valid_q <= {ret_valid[3:1], fault_valid_q};/' \
+	    -e 's/ret_tag_q  <= ret_tag;/ret_tag_q  <= {ret_tag[3:1], fault_tag_q};/' \
+	    -e 's/ret_data_q <= ret_data;/ret_data_q <= {ret_data[3:1], fault_data_q};/' \
+	    rtl/xbar.sv > $(LATENCY_FAULT)/xbar.sv
+	@test $$(grep -c "fault_" $(LATENCY_FAULT)/xbar.sv) -eq 4 \
+	  || { echo "the fault edit no longer matches rtl/xbar.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory -f tools/checks.mk latency-fault-run; then \
+	  echo "the latency check passed a crossbar with an extra return register on bank 0"; exit 1; \
+	fi
+	@grep -q "^latency: FAIL, bank 0, 9 cycles, expected 8$$" $(LATENCY_FAULT)/sim.log \
+	  && test $$(grep -c "^latency: bank [123], 8 cycles$$" $(LATENCY_FAULT)/sim.log) -eq 3 \
+	  && grep -q "latency: FAIL, 1 of 4 banks, 0 other errors" $(LATENCY_FAULT)/sim.log \
+	  || { echo "the latency check failed the faulty crossbar for another cause"; exit 1; }
+	@echo "the latency check failed bank 0 alone, at 9 cycles, as it must"
+
+.PHONY: latency-fault-run
+latency-fault-run:
+	$(call latency_run,$(LATENCY_FAULT),$(subst rtl/xbar.sv,$(LATENCY_FAULT)/xbar.sv,$(LATENCY_FILES)))
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
