@@ -101,8 +101,48 @@ chains each, chains 16 to 29 to the top's own ``core_clk`` logic and chains
 because the kit's scan flop has only an inverted output. Chain lengths are
 at most 1,000 flops.
 
-8. Hand-off views
-=================
+8. Supplies and IR drop
+=======================
+
+The macro has one supply pair, ``VDD`` and ``VSS``, timed at 0.63 V (SS),
+0.7 V (TT) and 0.77 V (FF). Both come in on the M9 straps of the top's M8 and M9 mesh,
+which the SoC grid must feed from above. The M7 straps of the top land on
+the M6 straps that are each bank's supply pins, so a bank has no supply
+pins of its own at the macro's edge.
+
+The specification's static IR-drop limit of 3% per rail is shared between
+the levels, since their drops add. The bank may drop 1% and the top 2%,
+counted from the M9 straps. The SoC's own grid must keep its drop to the
+macro's M9 straps within its own budget, which is outside these 3%.
+
+9. Layers, blockages and keep-outs
+==================================
+
+The following table gives the layers that each level uses.
+
+.. table:: Layers by level
+
+   =========  ===============================  ===============================
+   Layer      ``bev_bank``                     ``bev_gather``
+   =========  ===============================  ===============================
+   M1, M2     signals, supply rails            signals, supply rails
+   M3, M4     signals                          signals
+   M5, M6     signals, supply straps, pins     signals, supply straps
+              (M5 signal pins, M6 supply)
+   M7         not used                         signals, vertical only over a
+                                               bank; supply straps
+   M8, M9     not used                         supply mesh, M9 straps feed
+                                               the macro
+   =========  ===============================  ===============================
+
+Over a bank, the top routes only vertical M7 wires and M7 straps, so the
+bank's abstract blocks M1 to M6 over its whole outline. The top's abstract
+blocks every layer up to M9 and the pad layer over its L-shaped outline,
+and leaves the notch open on every layer, since the notch is the vision
+DSP's. The SoC routes no wire over the L.
+
+10. Hand-off views
+==================
 
 ``make handoff`` writes the views of both levels to ``build/handoff``, one
 folder a level, with a ``SHA256SUMS`` file over all of them. The bank's
@@ -139,4 +179,5 @@ floorplan must let the DSP overlap the macro's bounding box in the notch.
 In the written constraints, each port budget names a port register's
 clock pin as its reference (``-reference_pin``) in place of the mean clock
 arrival of section 4. The file ``flat_timing.txt`` gives the flat timing of the top with its four
-banks at SS and FF that confirmed the bank's budgets.
+banks at SS and FF, and ``hierarchy_clock.txt`` the clock arrivals and the
+bank budgets against their flat slack (section 11).
