@@ -36,6 +36,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
+include formal/mutants.mk
+
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
 else
@@ -189,17 +191,21 @@ early-top: $(TOP_FLOW)/placed.def
 
 early: early-bank early-top
 
-# Every level from its RTL to GDS, the signoff command on each, bank first,
-# and the project's own checks of what the command doesn't measure.
-SIGNOFF_CHECKS := flat-timing floorplan-check scan-shift-routed \
-                  reset-x-check-bank reset-x-check-top
+# Every level from its RTL to GDS, ECOs included, the signoff command on
+# each, bank first, and the project's own checks of what the command
+# doesn't measure. SIGNOFF_FLAGS passes options to the command, for
+# example --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := flat-timing hierarchy-clock floorplan-check-routed cell-mix-routed \
+                  scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
+                  mutant-proofs
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-route
-	signoff run signoff/bev_bank.toml
+	signoff run signoff/bev_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-route
-	signoff run signoff/bev_gather.toml
+	signoff run signoff/bev_gather.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-bank signoff-top
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \
@@ -222,7 +228,7 @@ CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stit
              equiv-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
              synth-top equiv-top floorplan-check-top early-top \
              scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
-             reset-x-check-fault
+             reset-x-check-fault latency-check latency-check-fault mutant-proofs mutant-proof-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:
