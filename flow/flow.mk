@@ -261,6 +261,19 @@ floorplan-check-top: $(TOP_FLOW)/placed.def
 
 floorplan-check: floorplan-check-bank floorplan-check-top
 
+# The same checks on the final layouts, and the Vt mix of their netlists.
+.PHONY: floorplan-check-routed cell-mix-routed
+floorplan-check-routed: $(BANK_FLOW)/final.def $(TOP_FLOW)/final.def
+	FLOW_LEVEL=bev_bank CHECK_DEF=$(BANK_FLOW)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_FLOORPLAN)
+	FLOW_LEVEL=bev_gather CHECK_DEF=$(TOP_FLOW)/final.def \
+	  CHECK_BANK_DEF=$(BANK_FLOW)/final.def CHECK_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_FLOORPLAN)
+
+cell-mix-routed: $(BANK_FLOW)/final.v $(TOP_FLOW)/final.v
+	tclsh scripts/cell_mix.tcl $(BANK_FLOW)/final.v
+	tclsh scripts/cell_mix.tcl $(TOP_FLOW)/final.v
+
 # A bank with a turned RAM and a pin on the north edge must fail the check,
 # and for those two causes.
 floorplan-check-fault:
@@ -351,7 +364,8 @@ hierarchy-clock-fault: $(BANK_FLOW)/final.spef
 
 # Each level's GDS, abstract, timing views by corner, netlist, parasitics,
 # constraints by mode written out plain, and pin table, under the level's
-# name, with the flat timing that confirmed the bank's budgets.
+# name, with the flat timing and the hierarchy clock report that confirmed
+# the bank's budgets.
 HANDOFF     := build/handoff
 SDC_MODES   := func shift
 
@@ -383,10 +397,11 @@ endef
 
 .PHONY: handoff
 handoff: $(call handoff_views,bev_bank,$(BANK_FLOW)) $(call handoff_views,bev_gather,$(TOP_FLOW)) \
-    bank-routed-abstract flat-timing
+    bank-routed-abstract flat-timing hierarchy-clock
 	rm -rf $(HANDOFF)
 	$(call copy_views,bev_bank,$(BANK_FLOW))
 	$(call copy_views,bev_gather,$(TOP_FLOW))
 	cat $(FLAT_OUT)/summary_slow.txt $(FLAT_OUT)/summary_fast.txt > $(HANDOFF)/flat_timing.txt
+	cp $(HIER_OUT)/hierarchy.txt $(HANDOFF)/hierarchy_clock.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/flat_timing.txt; echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && ls -R
