@@ -684,7 +684,11 @@ set low  [layer_number [lindex $signal_layers 0]]
 set high [layer_number [lindex $signal_layers 1]]
 set layers_ok [expr {$low >= [layer_number [lindex $allowed_layers 0]] &&
                      $high == [layer_number [lindex $allowed_layers 1]]}]
+# A placed layout has no wires. A routed one is read segment by segment.
 set stray 0
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -693,11 +697,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $high} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $segments && [[$decoder getLayer] getRoutingLevel] > $high} {
       incr stray
       break
     }
