@@ -181,3 +181,103 @@ clock pin as its reference (``-reference_pin``) in place of the mean clock
 arrival of section 4. The file ``flat_timing.txt`` gives the flat timing of the top with its four
 banks at SS and FF, and ``hierarchy_clock.txt`` the clock arrivals and the
 bank budgets against their flat slack (section 11).
+
+11. Partition budgets and clocks
+================================
+
+The bank's port budgets are windows that hold in all four placements
+(block specification, section 6.6). They stand in the bank's written
+constraints (``bev_bank_func.sdc``). Flat timing of the top with its four
+banks, each bank by its routed netlist and its own parasitics at its
+instance path, confirms them (``make hierarchy-clock``, in the hand-off as
+``hierarchy_clock.txt``). The following table gives each port group's
+budget and its worst flat slack in each placement, setup at SS and hold at
+FF (Hand-off 02).
+
+.. table:: Bank port budgets against flat slack (ps, setup at SS and hold at FF)
+
+   ==============  ======  ======  ===============  ===============  ===============  ===============
+   Group           -max    -min    ``u_bank0``      ``u_bank1``      ``u_bank2``      ``u_bank3``
+   ==============  ======  ======  ===============  ===============  ===============  ===============
+   ``req_*``       450 ps  0 ps    +187.6, +251.3   +323.7, +162.0   +464.8, +74.5    +643.1, +50.5
+   ``fill_*``      450 ps  0 ps    +132.5, +199.0   +144.2, +119.5   +423.9, +73.0    +110.2, +61.1
+   ``core_rst_n``  450 ps  0 ps    +291.0, +242.6   +331.3, +213.9   +657.1, +59.0    +444.6, +155.9
+   ``ret_*``       450 ps  -20 ps  +465.7, +37.6    +585.9, +64.5    +689.9, +21.9    +671.1, +24.1
+   ==============  ======  ======  ===============  ===============  ===============  ===============
+
+The following table gives the clock arrival (the mean of early and late)
+at each bank's clock entry and at its registers, and the range at the
+top's own registers.
+
+.. table:: Clock arrival of core_clk in the hierarchy
+
+   ===========  ==========  ===============  ==========  ===============
+   Level        Entry, SS   Registers, SS    Entry, FF   Registers, FF
+   ===========  ==========  ===============  ==========  ===============
+   ``u_bank0``  172.4 ps    296.0-316.0 ps   116.0 ps    190.2-203.7 ps
+   ``u_bank1``  290.1 ps    415.4-435.4 ps   175.6 ps    250.5-264.0 ps
+   ``u_bank2``  319.9 ps    434.3-454.2 ps   181.9 ps    251.4-264.9 ps
+   ``u_bank3``  321.7 ps    437.5-457.5 ps   180.1 ps    249.8-263.4 ps
+   top                      447.4-467.1 ps               253.2-264.6 ps
+   ===========  ==========  ===============  ==========  ===============
+
+Banks 1 to 3 are clocked within 46 ps (SS) of their partners at the top.
+``u_bank0``'s registers are clocked 140 to 166 ps (SS) and 55 to 73 ps (FF)
+ahead of their partners, more than the 20 ps that the ``ret_*`` hold window
+assumes. Its branch leaves the tree after two levels and reaches the bank
+through one leaf buffer and the clock repeater in the repeater channel, so
+it has four buffers where the other banks have six or seven. The tree
+builder balanced the branch on the unbuffered wire, which the repeater
+then shortened. Every group still meets in flat timing, because the far
+bank's long wires add the delay that the early clock takes away (+37.6 ps
+of hold on ``ret_*``).
+
+12. Late changes
+================
+
+Every change after routing goes through the ECO stage of the layout flow
+(``flow/eco.tcl``), which works on the finished database of either level
+and writes the final views. It applies the level's list of changes
+(``flow/top/eco_changes.tcl``, ``flow/bank/eco_changes.tcl``) in order,
+places the new and resized cells with every other cell locked, routes the
+changed nets incrementally, and stops on any router violation. An empty
+list leaves the database as the finish stage wrote it.
+
+A late timing fix starts from a whole sign-off run of the level. ``make
+eco-plan-top ECO_FROM=build/signoff/bev_gather`` (or ``eco-plan-bank``)
+reads the run's setup, hold, slew and capacitance reports and adds one
+change for each endpoint or pin under the stage's margins: a delay cell
+ahead of a hold endpoint, the slowest cell of a late path one drive
+stronger, and the driver of a pin over its slew or capacitance limit one
+drive stronger. The list is committed, and ``make route`` applies it, so a
+rebuild from a clean checkout gives the same layout. The sign-off command
+then runs again on the result. ECO 01 is the first such round.
+
+A late netlist change starts from the RTL. The RTL change stands as a
+patch that make applies to a copy of the frozen RTL, synthesis writes the
+new netlist, and equivalence proves it against the patched RTL. The router's
+netlist update then takes the finished database onto the new netlist,
+keeping every cell and wire that still serves and placing and routing only
+the changed ones, after which the ECO stage writes the views and the level
+is signed off again. The bank's views change with a bank netlist, so the
+top then runs again from its clock tree. This path has not been run on
+this design.
+
+13. Not checked
+===============
+
+The following items were not checked, or were checked only in part.
+
+* The RAM macros have no layout. The GDS holds them as empty cells, and
+  the layout-versus-schematic check takes them as black boxes traced to
+  their LEF pins. The kit has no transistor-level LVS deck, so the check
+  traces metal and vias to the cells' pins and extracts no device.
+* The RAM power figures (5 mW for each 256 x 128 RAM and 3 mW for each
+  128 x 64 RAM) are estimates, and so are the power and IR-drop figures
+  that include them.
+* The RAM timing models are typical-only views of the kit, so every timing
+  figure through a RAM is an estimate.
+* The late netlist change of section 12 has not been run.
+* ``u_bank0``'s clock is not balanced with the rest of the hierarchy
+  (section 11). Flat timing meets, but the bank's hold window on
+  ``ret_*`` does not describe that placement.
