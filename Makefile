@@ -194,7 +194,7 @@ early: early-bank early-top
 # Every level from its RTL to GDS, ECOs included, the signoff command on
 # each, bank first, and the project's own checks of what the command
 # doesn't measure. SIGNOFF_FLAGS passes options to the command, for
-# example --record or --release.
+# example --record or --release, which go in runs of their own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing hierarchy-clock floorplan-check-routed cell-mix-routed \
                   scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
