@@ -79,3 +79,7 @@ failed).
 It passed again on a clean clone of commit 95324d0, which stamps the
 layout stages by content and adds the hand-off views, in 1,023 s (20
 passed, 0 failed).
+
+It passed again on a clean clone of commit 54cb200, which adds the
+per-bank latency run and the mutant proofs to the checks, with an empty
+home folder, in 1,070 s (24 passed, 0 failed).
