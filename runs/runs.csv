@@ -25,3 +25,5 @@ top_route_06,bev_gather,detail_routed,-25.2,,-6.1,,167,,
 top_place_10a,bev_gather,placed,49.5,0,,7,,,
 top_place_10b,bev_gather,placed,56.5,0,,4,,,
 eco_01,bev_gather,eco,31.2,0,8.6,,0,,
+signoff_05_bank,bev_bank,signoff,28.2,0,12.3,,0,2042.7,
+signoff_05_top,bev_gather,signoff,31.2,0,8.6,,0,13914.4,
