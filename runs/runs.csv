@@ -27,3 +27,5 @@ top_place_10b,bev_gather,placed,56.5,0,,4,,,
 eco_01,bev_gather,eco,31.2,0,8.6,,0,,
 signoff_05_bank,bev_bank,signoff,28.2,0,12.3,,0,2042.7,
 signoff_05_top,bev_gather,signoff,31.2,0,8.6,,0,13914.4,
+release_01_bank,bev_bank,release,28.2,0,12.3,,0,2042.7,
+release_01_top,bev_gather,release,31.2,0,8.6,,0,13914.4,
