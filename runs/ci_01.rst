@@ -83,3 +83,6 @@ passed, 0 failed).
 It passed again on a clean clone of commit 54cb200, which adds the
 per-bank latency run and the mutant proofs to the checks, with an empty
 home folder, in 1,070 s (24 passed, 0 failed).
+
+At the release record, commit 6b69cf8, a clean clone with an empty home
+folder passed in 1,142 s (24 passed, 0 failed).
