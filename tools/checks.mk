@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift, reset and latency simulations
+# checks.mk: scan shift, reset, latency and epoch simulations
 # ============================================================================
 
 # Included by the top Makefile, or run alone with make -f tools/checks.mk.
@@ -127,6 +127,76 @@ latency-check-fault:
 .PHONY: latency-fault-run
 latency-fault-run:
 	$(call latency_run,$(LATENCY_FAULT),$(subst rtl/xbar.sv,$(LATENCY_FAULT)/xbar.sv,$(LATENCY_FILES)))
+
+# The same run with the fill epoch forced to a power-up value other than 0.
+# The plusarg goes into the run's file list, which the simulator reads as
+# arguments.
+LATENCY_EPOCH_DIR := $(LATENCY_DIR)/epoch
+
+.PHONY: latency-check-epoch
+latency-check-epoch:
+	$(call latency_run,$(LATENCY_EPOCH_DIR),$(LATENCY_FILES) +epoch=A5)
+	@grep -q "^latency: power-up epoch 0xA5, requests carry 0xA6$$" $(LATENCY_EPOCH_DIR)/sim.log \
+	  || { echo "the latency run did not start from epoch 0xA5"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Fill epoch
+# ----------------------------------------------------------------------------
+
+# One run a power-up value of the epoch, in four states, since the harness
+# forces the only flops that no reset clears. 0xFE steps to 0xFF at the
+# power-up reset and wraps to 0x00 at the first core reset.
+EPOCH_DIR    := $(CHECK_DIR)/epoch
+EPOCH_FILES  := $(subst tests/cases/latency_top.sv,tests/cases/epoch_top.sv,$(LATENCY_FILES))
+EPOCH_VALUES := 00 7F FE FF
+EPOCH_RUNS   := $(addprefix epoch-run-,$(EPOCH_VALUES))
+EPOCH_LOGS   := $(foreach value,$(EPOCH_VALUES),$(EPOCH_DIR)/$(value)/sim.log)
+
+.PHONY: epoch-check epoch-check-fault epoch-fault-run $(EPOCH_RUNS)
+
+# $(1) run folder, $(2) power-up epoch, $(3) more plusargs
+define epoch_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(EPOCH_FILES) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top epoch_top --seed $(CHECK_SEED) --timescale 1ps/100fs \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +epoch=$(2) $(3) > $(1)/sim.log 2>&1; \
+	  status=$$?; grep "^epoch\|^ERROR" $(1)/sim.log | head -20; \
+	  test $$status -eq 0 && grep -q "^epoch: pass, 3 cases$$" $(1)/sim.log
+endef
+
+$(EPOCH_RUNS): epoch-run-%:
+	@rm -f $(EPOCH_DIR)/$*/sim.log
+	$(call epoch_run,$(EPOCH_DIR)/$*,$*,)
+
+# Every value must give the same miss latency, and 0xFE the wrap.
+epoch-check: $(EPOCH_RUNS)
+	@test $$(cat $(EPOCH_LOGS) | grep -c "^epoch: 0x[0-9A-F][0-9A-F] pass, ") -eq 12 \
+	  || { echo "the epoch runs passed fewer than 12 cases"; exit 1; }
+	@test $$(grep -ho "misses out [0-9]* cycles" $(EPOCH_LOGS) | sort -u | wc -l) -eq 1 \
+	  || { echo "the power-up values give different miss latencies"; exit 1; }
+	@grep -q "^epoch: 0x00 pass, 1 core reset from 0xFF, " $(EPOCH_DIR)/FE/sim.log \
+	  || { echo "the run from 0xFE did not cross the wrap at its core reset"; exit 1; }
+	@echo "epoch: pass, 12 cases from power-up values $(EPOCH_VALUES)"
+
+# The fault run sends the fill that follows the core reset with the tag of
+# the epoch before it and expects it to land. The run must fail on that
+# fill alone.
+EPOCH_FAULT := $(EPOCH_DIR)/fault
+
+epoch-check-fault:
+	@rm -f $(EPOCH_FAULT)/sim.log
+	@if $(MAKE) --no-print-directory -f tools/checks.mk epoch-fault-run; then \
+	  echo "the epoch check passed a fill sent with the previous epoch's tag"; exit 1; \
+	fi
+	@grep -q "^epoch: 0x80 pass, power-up 0x7F, " $(EPOCH_FAULT)/sim.log \
+	  && grep -q "^epoch: FAIL, 0x81, the fill of slot [0-9]* with tag 0x80[0-9a-f] wrote 0 of 128 beats and landed 0 times$$" $(EPOCH_FAULT)/sim.log \
+	  && test $$(grep -c "^epoch: FAIL" $(EPOCH_FAULT)/sim.log) -eq 1 \
+	  && grep -q "epoch: FAIL, 1 of 2 cases passed, 1 errors$$" $(EPOCH_FAULT)/sim.log \
+	  || { echo "the epoch check failed the old tag for another cause"; exit 1; }
+	@echo "the epoch check dropped the fill with the previous epoch's tag and failed on it, as it must"
+
+epoch-fault-run:
+	$(call epoch_run,$(EPOCH_FAULT),7F,+old_tag_fault)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
