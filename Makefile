@@ -228,7 +228,7 @@ CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stit
              equiv-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
              synth-top equiv-top floorplan-check-top early-top \
              scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
-             reset-x-check-fault latency-check latency-check-fault mutant-proofs mutant-proof-fault
+             reset-x-check-fault latency-check latency-check-fault epoch-check epoch-check-fault latency-check-epoch mutant-proofs mutant-proof-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:

@@ -111,6 +111,35 @@ module latency_top;
   );
 
   // --------------------------------------------------------------------------
+  // Power-up epoch
+  // --------------------------------------------------------------------------
+
+  // The epoch flops have no reset. +epoch=HH forces their power-up value
+  // before the first clock edge and releases it while the core is still in
+  // reset. The first tile request must then carry that value plus one.
+  initial begin
+    int    power_up_epoch;
+    int    carried;
+    string power_up_text;
+    string carried_text;
+    if ($value$plusargs("epoch=%h", power_up_epoch)) begin
+      power_up_epoch = power_up_epoch & 255;
+      force dut.u_fill.epoch_q = 8'(power_up_epoch);
+      repeat (4) @(posedge core_clk);
+      release dut.u_fill.epoch_q;
+      @(posedge core_clk iff tile_req_valid);
+      carried = int'(tile_req_data[31:24]);
+      power_up_text = $sformatf("%02h", 8'(power_up_epoch));
+      carried_text  = $sformatf("%02h", 8'(carried));
+      if (carried != ((power_up_epoch + 1) & 255)) begin
+        fail($sformatf("power-up epoch 0x%s, the first tile request carries 0x%s", power_up_text.toupper(), carried_text.toupper()));
+      end else begin
+        $display("latency: power-up epoch 0x%s, requests carry 0x%s", power_up_text.toupper(), carried_text.toupper());
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pipeline taps
   // --------------------------------------------------------------------------
 
