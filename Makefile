@@ -37,6 +37,7 @@ include flow/flow.mk
 include tools/checks.mk
 
 include formal/mutants.mk
+include flow/paths.mk
 
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
