@@ -34,6 +34,7 @@ PARK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/pictures.mk
 include tools/checks.mk
 
 include formal/mutants.mk
