@@ -8,6 +8,14 @@ open_stage 9_detail_place
 set_routing_layers -signal [join $signal_layers -]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# At the top, the clock wires to the stacked banks cross them on wide M7.
+# Priced by the default estimate they came out 40 ps slower a crossing than
+# extracted (Top route 07), which clocked u_bank0 early once routed, so the
+# tree is built on estimates from the extraction rules.
+if {$level eq "bev_gather"} {
+  run_hook clock_estimates
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -34,6 +42,16 @@ puts "RAM clock pins held off the tree: [llength $ram_clock_pins]"
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+
+# The far bank's clock repeater stands in the repeater channel before the
+# tree is built, so that u_bank0's branch is balanced on its own buffering.
+# Placed after the tree, it shortened a branch balanced on an unbuffered
+# wire and clocked u_bank0 150 ps early (Top route 07).
+set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
+if {[file exists $level_repeaters]} {
+  source $level_repeaters
+  place_clock_repeater
+}
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 run_hook clock_tree
@@ -78,14 +96,6 @@ foreach iterm $ram_clock_pins {
   }
   $iterm connect $best
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [um $best_distance]] um from its driver"
-}
-
-# A level's own repeaters on the built tree: at the top, the one of the far
-# bank's clock pin in the repeater channel.
-set level_repeaters [file join $flow_dir [expr {$level eq "bev_gather" ? "top" : "bank"}] repeaters.tcl]
-if {[file exists $level_repeaters]} {
-  source $level_repeaters
-  place_clock_repeater
 }
 
 # ----------------------------------------------------------------------------

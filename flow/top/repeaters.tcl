@@ -325,7 +325,8 @@ proc fence_band {} {
   puts "Repeater band fence: $members fixed cells"
 }
 
-# The clock pin's repeater, on the leaf net that the tree gives u_bank0.
+# The clock pin's repeater, on u_bank0's clock net ahead of the tree. Its
+# output net is kept, or the tree builder buffers it again from the strip.
 proc place_clock_repeater {} {
   global clock_repeater_cell
   set band [band_sites]
@@ -339,6 +340,7 @@ proc place_clock_repeater {} {
               clock_repeater_u_bank0 $x]
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setSigType CLOCK
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
   set group [[ord::get_db_block] findGroup repeater_band]
   if {$group eq "NULL"} {
     error "no fence over the repeater channel"
