@@ -198,7 +198,7 @@ early: early-bank early-top
 # doesn't measure. SIGNOFF_FLAGS passes options to the command, for
 # example --record or --release, which go in runs of their own.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing hierarchy-clock floorplan-check-routed cell-mix-routed \
+SIGNOFF_CHECKS := flat-timing hierarchy-clock hierarchy-clock-window-fault floorplan-check-routed cell-mix-routed \
                   scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
                   mutant-proofs
 

@@ -128,8 +128,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 5000 [concat $functional_outputs $test_outputs]
   set_output_delay {*}$core -min 0    [concat $functional_outputs $test_outputs]
 } else {
+  # Windows of the block specification, section 6.6. The bank's registers
+  # may be clocked up to 30 ps after their partners at the top and 20 ps
+  # before them.
   set_input_delay  {*}$core -max 450  $functional_inputs
-  set_input_delay  {*}$core -min 0    $functional_inputs
+  set_input_delay  {*}$core -min -25  $functional_inputs
   set_input_delay  {*}$core -max 600  $test_inputs
   set_input_delay  {*}$core -min 0    $test_inputs
   set_output_delay {*}$core -max 450  $functional_outputs

@@ -12,7 +12,10 @@ Design review record
 The plan was read against the requirements by reviewers who had no part in
 writing it. Each row below is a case that they worked through and that
 failed on the plan as first written. Rows R1 to R13 come from the first
-review. Rows S1 to S5 come from a second reading of the plan. The column
+review. Rows S1 to S5 come from a second reading of the plan. Row R18 comes
+from the review of the work orders after release 1.0, and rows R14 to R17
+of that review, which concern the camera enable of release 1.1, join the
+table with that release. The column
 "Covered by" names the testbench run (``+test=...``), the assertion or the
 flow run that shows the case. Section 3 gives the state of each cover.
 
@@ -72,14 +75,23 @@ The following table lists every finding with its fix.
    R13   The tile ports barely fit a 12 um             minor     Height of the west strip derived from the     floorplan check (pin sides); top
          corridor                                                pin and track count                           routes (top route 05: no router
                                                                                                                violation)
+   R18   A clock window of 20 ps at SS and FF          serious   The window is stated at FF from both sides    ``make hierarchy-clock`` (clock
+         misstates the budgets: the ``-min`` figures             of every group's ``-min``, and at SS against  table at SS and FF, window check,
+         are fast-corner figures, ``ret_*`` allows               each ``-max`` margin. ``u_bank0``'s clock     budget table; top route 08),
+         the bank 20 ps early and the inputs no                  repeater stands before the tree is built.     flat timing at SS and FF
+         later than their 5 ps near path, while                  The tree's spread of 19 to 23 ps about the
+         banks 1 to 3 stood 52 ps early at SS                    partners did not fit 25 ps, so the window
+                                                                 is -20 to +30 ps at FF, with the inputs'
+                                                                 ``-min`` at -25 ps
    S1    A one-bit frame parity lets a tile from       serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
          two frames ago hit as current                           parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)
                                                                  are invalidated
    S2    A slot can be evicted while a hit on it is    serious   A slot hit in the same cycle, or by a lookup  ``conflicts`` (hit and miss in one
          still in the pipeline                                   whose count is not yet written, is no victim  cycle); lookup pipeline model
    S3    The reset epoch is cleared by the reset       serious   An 8-bit epoch in flops that no reset         ``core_reset`` (core reset during a
-         that it must tell apart                                 clears, advanced at the end of each core      fill, then a miss on the same slot)
-                                                                 reset
+         that it must tell apart                                 clears, advanced at the end of each core      fill, then a miss on the same slot);
+                                                                 reset                                         ``make epoch-check`` (power-up
+                                                                                                               epochs 0x00, 0x7F, 0xFE, 0xFF)
    S4    An asynchronous reset assertion reaches       serious   The synchronizer samples assertion and        ``reset_timing`` (reset asserted at
          synchronous-reset flops and neighbours                  release; every reset and ready gate comes     several phases; minimum length)
          unaligned to the clock                                  from its registered output

@@ -300,16 +300,39 @@ the nearest at FF.
    ==========================  =======  =======  ===============================================
    Ports                       -max     -min     Derivation
    ==========================  =======  =======  ===============================================
-   ``req_*``, ``fill_*``,      450 ps   0 ps     far path 208 ps (clock to output 70, driver 45,
+   ``req_*``, ``fill_*``,      450 ps   -25 ps   far path 208 ps (clock to output 70, driver 45,
    ``core_rst_n``                                300 um of M7 83, derate 10); (943 - 30) / 2
-                                                 rounded down; near path 5 ps, taken as 0
+                                                 rounded down; near path 5 ps less 30 ps of
+                                                 skew between the levels
    ``ret_*``                   450 ps   -20 ps   far path 150 ps; near path 1 ps of wire less
-                                                 20 ps of skew between the levels
+                                                 21 ps of skew between the levels
    ``scan_out``                700 ps   -20 ps   the top's scan port budget 470, 300 um of M7
                                                  83, output buffer 50, derate 30
    ``scan_en``,                600 ps   0 ps     the top's test port budget 470 and 130 ps of
    ``test_mode``, ``scan_in``                    channel wire
    ==========================  =======  =======  ===============================================
+
+The ``-min`` figures fix a clock window. At FF, every bank register's clock
+less the clock of its partner registers at the top must lie between -20 ps
+(the bank early, which ``ret_*`` allows) and +30 ps (the bank late, which
+the inputs allow). At SS the skew must stay within the margin of each
+``-max`` derivation, which is 242 ps with the bank early on the inputs and
+300 ps with the bank late on ``ret_*``.
+
+The window was first set at -20 to +5 ps, with the inputs' ``-min`` at
+0 ps. A tree balanced on the banks' own buffering (Top route 07) clocks
+each bank's registers over a spread of 19 to 23 ps about their partners at
+FF, from the bank's own skew between its input, fill and return registers
+and the top's skew between its crossbar registers, so a window of 25 ps
+leaves no room for the placement of each bank's mean. The measured range
+was -14.7 to +24.6 ps, with ``u_bank0``'s fill registers up to 20.0 ps late
+and ``u_bank1``'s return registers up to 9.5 ps early. The late bound is
+therefore set 10 ps above the latest figure, and the early bound stays at
+-20 ps, 10.5 ps below the earliest. With the bank rebuilt on these budgets
+(Top route 08) the range is -19.1 to +28.1 ps. The registers that each
+bound protects keep more room: the inputs are at most 23.1 ps late and
+``ret_*`` at most 12.5 ps early. ``make hierarchy-clock`` checks the window
+on every register pair at every layout.
 
 In shift mode every bank port has 5 ns at 10 ns. The bank's outputs drive
 50 fF, near the 45 fF of M7 that the placed top shows.

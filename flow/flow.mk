@@ -358,6 +358,27 @@ hierarchy-clock-fault: $(BANK_FLOW)/final.spef
 	  || { echo "the hierarchy clock report failed the faulty bank for another cause"; exit 1; }
 	@echo "the hierarchy clock report failed the bank with no hold budget on ret_*, as it must"
 
+# The window fault moves u_bank0's req_* registers 70 ps early at FF in a
+# copy of the last run's data, as release 1.0's tree clocked them. The
+# combined table must fail for that group alone.
+HIER_WINDOW_FAULT := $(HIER_OUT)/window_fault
+
+.PHONY: hierarchy-clock-window-fault
+hierarchy-clock-window-fault:
+	@test -f $(HIER_OUT)/hierarchy_slow.data -a -f $(HIER_OUT)/hierarchy_fast.data \
+	  || { echo "no hierarchy clock data: run make hierarchy-clock first"; exit 1; }
+	@mkdir -p $(HIER_WINDOW_FAULT)
+	cp $(HIER_OUT)/hierarchy_slow.data $(HIER_WINDOW_FAULT)/
+	echo 'set f [open $(HIER_WINDOW_FAULT)/hierarchy_fast.data w]; set d [read [open $(HIER_OUT)/hierarchy_fast.data]]; \
+	  dict set d skew u_bank0 req_* min -70.0; puts $$f $$d; close $$f' | tclsh
+	@if HIER_CORNER=combined HIER_OUT=$(HIER_WINDOW_FAULT) tclsh scripts/hierarchy_clock.tcl > $(HIER_WINDOW_FAULT)/combined.log 2>&1; then \
+	  echo "the hierarchy clock report passed u_bank0 clocked 70 ps early"; exit 1; \
+	fi
+	@grep -h "^hierarchy clock:" $(HIER_WINDOW_FAULT)/combined.log
+	@grep -q "^hierarchy clock: clock window missed: u_bank0 req_\* at FF -70.0\.\.[-0-9.]*$$" $(HIER_WINDOW_FAULT)/combined.log \
+	  || { echo "the hierarchy clock report failed the early bank for another cause"; exit 1; }
+	@echo "the hierarchy clock report failed u_bank0 clocked 70 ps early, as it must"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

@@ -86,9 +86,43 @@ if {$corner eq "combined"} {
     }
     puts $table $line
   }
+
+  # Clock window of the bank's port registers (block specification, section
+  # 6.6). At FF the -min budgets allow the bank 20 ps early (ret_*) and
+  # 30 ps late (the near path of req_*, fill_* and core_rst_n). At SS the
+  # skew must stay within the margin of each -max derivation: 242 ps early
+  # on the inputs and 300 ps late on ret_*.
+  set window {-20.0 30.0}
+  set margins {input -242.0 output 300.0}
+  set missed {}
+  foreach bank $banks {
+    dict for {group data} [dict get $fast skew $bank] {
+      dict with data {
+        if {$min < [lindex $window 0] || $max > [lindex $window 1]} {
+          lappend missed [format "%s %s at FF %.1f..%.1f" $bank $group $min $max]
+        }
+      }
+    }
+    dict for {group data} [dict get $slow skew $bank] {
+      if {![dict exists $slow budgets $group]} { stop "no budget for $group" }
+      set direction [dict get $slow budgets $group direction]
+      dict with data {
+        if {($direction eq "input" && $min < [dict get $margins input]) ||
+            ($direction eq "output" && $max > [dict get $margins output])} {
+          lappend missed [format "%s %s at SS %.1f..%.1f" $bank $group $min $max]
+        }
+      }
+    }
+  }
+  puts $table ""
+  puts $table [format "Clock window at FF %.0f..%+.0f ps, SS margins %.0f ps (inputs) and %+.0f ps (ret_*): %s" \
+    {*}$window [dict get $margins input] [dict get $margins output] \
+    [expr {[llength $missed] ? "missed by [llength $missed] groups" : "met by every group"}]]
+  foreach line $missed { puts $table "  missed: $line" }
   close $table
   puts "hierarchy combined: table in $out_dir/hierarchy.txt"
   if {$negative} { stop "$negative group slacks are negative or missing" }
+  if {[llength $missed]} { stop "clock window missed: [join $missed {; }]" }
   exit 0
 }
 
