@@ -296,10 +296,22 @@ its last beat.
 --------------
 
 The epoch is an 8-bit count kept in flops that no reset clears. It advances
-by one when a core reset ends, so fills requested before any of the last
-255 core resets are dropped. Its value after power-up is arbitrary, so a
-four-state simulation shows the first fill's writes as unknown; the
-four-state reset check therefore sends no fill.
+by one when a core reset ends, the power-up reset included, so fills
+requested before any of the last 255 core resets are dropped. Its value
+after power-up is arbitrary. The four-state reset check therefore sends no
+fill, and the fill epoch run covers the values that matter instead.
+
+The fill epoch run (``make epoch-check``) sets the epoch at power-up to
+0x00, 0x7F, 0xFE and 0xFF in turn, in four states. In each run every tile
+request carries the current epoch, every fill that returns its request's
+tag lands its slot, and resident samples then take 8 cycles in every bank
+and both lanes. A fill whose first 40 beats arrive before a core reset and
+whose other 88 arrive after it, while the same slot is pending again for a
+new request, is accepted and dropped, and the cells after the reset match
+the expected output. From 0xFE this crosses the wrap from 0xFF to 0x00. A
+fill owed across 255 core resets is dropped too. ``make
+latency-check-epoch`` repeats the per-bank latency run from the power-up
+value 0xA5.
 
 Tile requests leave at most one every two cycles, and their order is free.
 
