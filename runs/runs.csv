@@ -32,3 +32,5 @@ release_01_top,bev_gather,release,31.2,0,8.6,,0,13914.4,
 top_route_07,bev_gather,routed,36.9,0,5.4,,0,,
 bank_route_03,bev_bank,routed,17.1,0,13.3,,0,,
 top_route_08,bev_gather,routed,3.5,0,5.9,,0,,
+signoff_06_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
+signoff_06_top,bev_gather,signoff,28.4,0,6.1,,0,13878.1,
