@@ -12,10 +12,9 @@ Design review record
 The plan was read against the requirements by reviewers who had no part in
 writing it. Each row below is a case that they worked through and that
 failed on the plan as first written. Rows R1 to R13 come from the first
-review. Rows S1 to S5 come from a second reading of the plan. Row R18 comes
-from the review of the work orders after release 1.0, and rows R14 to R17
-of that review, which concern the camera enable of release 1.1, join the
-table with that release. The column
+review. Rows S1 to S5 come from a second reading of the plan. Rows R14 to
+R18 come from the review of the work orders after release 1.0, and rows R14
+to R17 concern the camera enable of release 1.1. The column
 "Covered by" names the testbench run (``+test=...``), the assertion or the
 flow run that shows the case. Section 3 gives the state of each cover.
 
@@ -75,6 +74,24 @@ The following table lists every finding with its fix.
    R13   The tile ports barely fit a 12 um             minor     Height of the west strip derived from the     floorplan check (pin sides); top
          corridor                                                pin and track count                           routes (top route 05: no router
                                                                                                                violation)
+   R14   A host written for release 1.0 never writes   serious   The ring reset sets this one shadow register  ``camera_ring_reset`` (ring reset
+         0x59, so a ``camera_enable`` shadow register            to 0x003F, the one exception to the no-reset  alone with a camera disabled,
+         without reset powers up at random and drops             rule of the reset timing, and the host        commit without a write of 0x59);
+         random cameras                                          writes 0x59 again after any ring reset        ``camera_power_up`` (no write of
+                                                                 before it commits                             0x59 after power-up)
+   R15   The routed top cannot be taken onto a         serious   The change is applied to the database's own   equivalence of the patched
+         freshly synthesized netlist, because its                netlist as a logic patch. New flops join the  netlist, scan shift through every
+         database holds scan flops and chains,                   scan chains and existing clock leaves, and    chain, the ECO record's count of
+         clock-tree buffers, repeaters and the hold              the patched netlist is proven equivalent to   moved cells (not run yet)
+         cells of ECO 01, which synthesis never makes            the 1.1 RTL with ``scan_en`` and
+                                                                 ``test_mode`` at 0
+   R16   A change in the shared package rebuilds the   serious   The package stays byte-identical, and the     the bank's hand-off checksums
+         bank                                                    enable reaches the cell front on a port of    equal to those of release 1.0.1
+                                                                 its own from the ring                         (not run yet)
+   R17   The ECO base cannot be rebuilt once the RTL   serious   The base is pinned as a build from the        a rebuild from a clean checkout
+         holds release 1.1                                       commit of release 1.0.1                       that reproduces the checksum of
+                                                                                                               the 1.0.1 layout before the ECO
+                                                                                                               (not run yet)
    R18   A clock window of 20 ps at SS and FF          serious   The window is stated at FF from both sides    ``make hierarchy-clock`` (clock
          misstates the budgets: the ``-min`` figures             of every group's ``-min``, and at SS against  table at SS and FF, window check,
          are fast-corner figures, ``ret_*`` allows               each ``-max`` margin. ``u_bank0``'s clock     budget table; top route 08),
@@ -104,8 +121,10 @@ The following table lists every finding with its fix.
 ======================
 
 The covers are the runs of the top-level testbench, the RTL assertions, the
-protocol models and the flow runs named above. Every testbench run passes on
-the RTL (Bench 01), and both protocol models pass with each fix shown
-necessary by a model with that fix switched off. The flow covers stand as
+protocol models and the flow runs named above. Every testbench run of
+release 1.0 passes on the RTL (Bench 01), and both protocol models pass with
+each fix shown necessary by a model with that fix switched off. The runs
+that cover R14 are new in release 1.1, and the covers of R15 to R17 are runs
+of the netlist change that is made for that release. The flow covers stand as
 the table says: a cover marked "not run yet" has no result so far, and the
 top's trial global route still overflows.

@@ -10,7 +10,7 @@ sungrebe-bev interface specification
 ===========
 
 ``bev_gather`` takes a stream of grid cells, projects each cell's eight
-pillar points into every camera that the cell names, reads a bilinear
+pillar points into every enabled camera that the cell names, reads a bilinear
 footprint for each point that lands inside the image, averages the valid
 samples and returns one 128-bit feature cell for each input cell, in input
 order. Tile pixels are fetched on a request port and arrive on a fill port.
@@ -49,6 +49,13 @@ every ready and valid output of the domain is 0. Datapath registers, the
 shadow registers (section 8) and the fill epoch (section 6.3) are not
 cleared. No port accepts a transfer while its domain is in reset.
 
+The shadow register ``camera_enable`` (0x59) is the one exception. The ring
+reset sets it to 0x003F, every camera enabled, so that a host that never
+writes 0x59, as one written for release 1.0, sees every camera enabled.
+After any ring reset the host must write 0x59 again before it commits,
+because the commit would otherwise copy 0x003F and bring back a camera that
+was taken out of service.
+
 The bank partition's ``core_rst_n`` is a synchronous reset driven by a top
 register. The bank registers it at its pin, and is in reset from the edge
 after the one that samples it low.
@@ -84,7 +91,8 @@ that were requested before the reset are accepted after it and dropped.
 
 A ring reset clears the ring node (its byte position and any packet in
 progress) and lowers the commit request. The shadow registers have no reset
-and keep their values. The core keeps its active configuration and goes on
+and keep their values, except ``camera_enable``, which returns to 0x003F
+(section 2.1). The core keeps its active configuration and goes on
 working. A commit that was in progress completes on the core side or is
 never taken; in both cases the active configuration is either the old one
 or a complete copy of the shadow registers, never a mixture.
@@ -177,12 +185,22 @@ two's complement arithmetic that wraps:
 * Y = origin_y + (grid_y << grid_shift)
 * Z = ground_z + k * pillar_step
 
-The cell's cameras are the set bits of ``camera_mask``, in ascending order.
-With ``LANES`` lanes, lane l takes the cameras at positions l, l + LANES,
-l + 2 LANES and so on of that list. Each lane steps its cameras' points one
-per cycle, k from 0 to 7. A cell therefore occupies the lanes for
+The cell's cameras are the set bits of ``camera_mask`` AND the active
+``camera_enable`` (section 8.2), in ascending order. The AND is taken when
+the cell is accepted, so a cell finishes with the enable that was active
+then. With ``LANES`` lanes, lane l takes the cameras at positions l,
+l + LANES, l + 2 LANES and so on of that list. Each lane steps its cameras'
+points one per cycle, k from 0 to 7. A cell therefore occupies the lanes for
 8 x ceil(cameras / LANES) cycles, and a cell with no camera passes
 straight to the output with all channels 0.
+
+A camera that is disabled is absent from every cell. Its points are not
+projected, none of its tiles are requested, and it adds no sample to the
+average (n in section 5.5). The lane positions and the self-test lane
+(section 7) count enabled cameras alone. With ``LANES`` = 2, a cell that
+names cameras 0, 1 and 2 with camera 1 disabled takes 8 cycles, camera 0 on
+lane 0 and camera 2 on lane 1, and a cell whose named cameras are all
+disabled passes as a cell with no camera.
 
 5. Arithmetic
 =============
@@ -386,6 +404,8 @@ Every register is 16 bits wide. Unused high bits read as 0.
    0x58         ``self_test``      bit 0 enable, bits 2:1 lane, bits 6:3
                                    product (3r + j for matrix products,
                                    9 for U, 10 for V)
+   0x59         ``camera_enable``  bits 5:0, bit c set: camera c enabled;
+                                   0x003F after a ring reset
    ===========  =================  ==========================================
 
 8.3 Commit
@@ -397,7 +417,8 @@ accepting cells, waits until every accepted point has passed the tile
 lookup, copies the configuration and acknowledges. The request and
 acknowledge form a four-phase level handshake, so the copy happens exactly
 once for each commit packet. Each bank mask must be non-zero for every
-camera that a cell names.
+enabled camera that a cell names. The bank mask of a disabled camera may
+take any value, zero included.
 
 9. Tile cache
 =============

@@ -32,13 +32,16 @@ cameras' bank masks are disjoint.
 1.1 RTL freeze
 --------------
 
-The RTL is frozen. The routed runs of both levels (Bank routes 01 and 02,
-Top routes 02 to 05) and the whole sign-off runs called for no RTL change:
+The RTL of release 1.0 is frozen. The routed runs of both levels (Bank
+routes 01 and 02, Top routes 02 to 05) and the whole sign-off runs called
+for no RTL change:
 the slew, IR-drop and scan-port misses were closed in the floorplan, the
 power grid, the layout flow and the constraints, and the register that the
 rtl check could not pair is a naming difference of synthesis that
 equivalence proves. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+review finding, a failing test or a new requirement. Release 1.1 makes one,
+the camera enable of section 2.1, which the safety monitor needs to take a
+failed camera out of service.
 
 1.2 Size
 --------
@@ -75,7 +78,8 @@ The top contains the following units, in data-flow order.
    Unit                Function
    ==================  ===================================================================
    ``cell_front``      Accepts cells, allocates an accumulator context, hands the cell's
-                       cameras to the lanes, computes the world coordinates of each point
+                       enabled cameras to the lanes, computes the world coordinates of
+                       each point
    ``proj_lane`` x 2   Matrix step, exact depth reciprocal, bounds tests, tile and
                        footprint, with a mod-3 residue check on every multiplier
    ``residue_check``   Two-rail checker tree over all residue checks, sticky alarm pair
@@ -99,6 +103,63 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``bank_ram``,
 of both RAMs are not used, because ``fakeram_256x128``'s ORs each write into
 the old word and ``fakeregfile_128x64``'s has the wrong ports. The project's
 own models stand in ``rtl/macros/``.
+
+2.1 Camera enable
+-----------------
+
+Release 1.1 adds the register ``camera_enable`` (interface specification,
+section 8.2). It enters the routed top of release 1.0.1 as a netlist change,
+so it is built from the fewest registers and gates and touches the ring,
+the cell front and the wiring between them alone. The shared package is a
+bank source and stays unchanged, so the enable is not a field of
+``config_t`` and reaches the cell front on a port of its own.
+
+The following table gives the ports that release 1.1 adds.
+
+.. table:: Ports added for the camera enable
+
+   ==============  =================  ===  =====  =============================================
+   Module          Port               Dir  Width  Function
+   ==============  =================  ===  =====  =============================================
+   ``cfg_ring``    ``camera_enable``  out  6      active enable, bit c for camera c,
+                                                  ``core_clk``
+   ``cell_front``  ``camera_enable``  in   6      active enable, ANDed with each cell's
+                                                  ``camera_mask``
+   ==============  =================  ===  =====  =============================================
+
+The following table gives the registers that it adds.
+
+.. table:: Registers added for the camera enable
+
+   ==========================  ====  ============  =============================================
+   Register                    Bits  Clock         Load
+   ==========================  ====  ============  =============================================
+   Shadow ``camera_enable``    6     ``ring_clk``  ring write to 0x59; synchronous ring reset
+                                                   to 6'h3F
+   Active ``camera_enable``    6     ``core_clk``  commit copy, in the geometry word
+                                                   ``u_geometry``; no reset
+   ==========================  ====  ============  =============================================
+
+The shadow register is decoded and read back like every other shadow
+register, but it is a plain flop register with an enable rather than a
+clock-gated word, because it is the one shadow register with a reset. It
+needs no clock gate of its own, so its flops join existing ``ring_clk``
+leaves and the ring's scan chains. Its reset acts only once the commit
+request has been low for one ``ring_clk`` cycle, which is longer than the
+request's synchronizer takes in the core. A ring reset during a commit
+therefore never changes it under a copy, and a reset of the minimum length
+still sets it. The active copy takes the top six bits of the geometry word,
+behind the same clock gate and copy enable as the other active registers,
+and the word's existing bits keep their positions.
+
+``cell_front`` ANDs the cell word's ``camera_mask`` with the active enable
+as the word enters the holding register. Every use of the mask after that
+sees the enabled mask: the split of the cameras between the lanes, the
+camera count that sets the context's point count, and the lane valid bits.
+A cell with no enabled camera therefore dispatches no lane, allocates a
+context of 0 points and passes as a cell with no camera. The directory sees
+only the cameras that the lanes step, so the bank-mask rule applies to
+enabled cameras without any change there.
 
 3. Memories
 ===========
@@ -372,6 +433,33 @@ specification bit for bit. The self-checking top-level testbench carries its
 own scoreboard, which one of its runs checks against vectors from the model.
 The directory, fill, park and replay rules were model-checked before their
 RTL was written (``formal/``).
+
+Release 1.1 adds the following testbench runs for the camera enable. Each
+checks every output cell against the model, and checks that no tile
+request names a disabled camera and that each cell takes the cycles of the
+interface specification, section 4.3.
+
+.. table:: Testbench runs of the camera enable
+
+   =====================  ==================================================================
+   Run                    Case
+   =====================  ==================================================================
+   ``camera_single``      each camera disabled alone, on cells that name all six cameras,
+                          the disabled one alone, and it with its two neighbours
+   ``camera_all_off``     every camera disabled, every cell passing as one with no camera
+   ``camera_commit``      a commit that changes the enable between two cells while earlier
+                          cells are in flight, which finish with the enable they were
+                          accepted under
+   ``camera_ring_reset``  a ring reset alone with a camera disabled, then a commit without
+                          a write of 0x59, after which every camera is enabled
+   ``camera_power_up``    power-up and configuration without any write of 0x59, with every
+                          camera enabled and 0x59 read back as 0x003F
+   ``cameras``            the five above in one run, as the sign-off bench runs them
+   =====================  ==================================================================
+
+The throughput figure of ``workload`` stays measured with every camera
+enabled. Every mutant of the new logic must be caught, and coverage stays
+at its targets.
 
 10. Tile cache rules
 ====================
