@@ -36,6 +36,10 @@ REG_IMAGE_HEIGHT = 0x55
 REG_DEPTH_MIN = 0x56
 REG_DEPTH_MAX = 0x57
 REG_SELF_TEST = 0x58
+REG_CAMERA_ENABLE = 0x59
+
+# The one shadow register that the ring reset sets
+CAMERA_ENABLE_RESET = 0x3F
 
 
 def to_signed(value, bits):
@@ -61,6 +65,7 @@ def register_mask(address):
         REG_DEPTH_MIN: 0xFFFF,
         REG_DEPTH_MAX: 0xFFFF,
         REG_SELF_TEST: 0x007F,
+        REG_CAMERA_ENABLE: 0x003F,
     }
     return masks.get(address, 0)
 
@@ -82,6 +87,7 @@ class Config:
     depth_min: int = 1
     depth_max: int = 0xFFFF
     self_test: int = 0
+    camera_enable: int = CAMERA_ENABLE_RESET
 
     def registers(self):
         """Register values by address, as a read returns them."""
@@ -99,12 +105,14 @@ class Config:
         values[REG_DEPTH_MIN] = self.depth_min & 0xFFFF
         values[REG_DEPTH_MAX] = self.depth_max & 0xFFFF
         values[REG_SELF_TEST] = self.self_test & 0x7F
+        values[REG_CAMERA_ENABLE] = self.camera_enable & 0x3F
         return values
 
     @classmethod
     def from_registers(cls, values):
-        def get(address):
-            return values.get(address, 0) & register_mask(address)
+        """A missing camera_enable takes its ring reset value; every other register 0."""
+        def get(address, default=0):
+            return values.get(address, default) & register_mask(address)
 
         config = cls()
         config.matrix = [[to_signed(get(REG_MATRIX + 12 * c + e), 16) for e in range(12)]
@@ -119,6 +127,7 @@ class Config:
         config.depth_min = get(REG_DEPTH_MIN)
         config.depth_max = get(REG_DEPTH_MAX)
         config.self_test = get(REG_SELF_TEST)
+        config.camera_enable = get(REG_CAMERA_ENABLE, CAMERA_ENABLE_RESET)
         return config
 
     def flipped_product(self):
@@ -166,6 +175,17 @@ def cell_points(config, cell):
 
 def cell_cameras(camera_mask):
     return [c for c in range(CAMERAS) if camera_mask >> c & 1]
+
+
+def enabled_mask(config, cell):
+    """The cell's camera_mask AND the active camera_enable, which the lanes split."""
+    return cell.camera_mask & config.camera_enable & 0x3F
+
+
+def cell_cycles(config, word):
+    """Cycles that a cell holds the lanes with its tiles resident; 0 for no camera."""
+    cameras = len(cell_cameras(enabled_mask(config, Cell.decode(word))))
+    return POINTS * -(-cameras // LANES)
 
 
 def camera_lane(camera_mask, camera):
@@ -249,12 +269,13 @@ def cell_samples(config, word, self_test=True):
     cell = Cell.decode(word)
     points = cell_points(config, cell)
     flipped = config.flipped_product() if self_test else None
+    mask = enabled_mask(config, cell)
     samples = []
-    for camera in cell_cameras(cell.camera_mask):
+    for camera in cell_cameras(mask):
         flip = None
         if flipped is not None:
             lane, product = flipped
-            if camera_lane(cell.camera_mask, camera) == lane:
+            if camera_lane(mask, camera) == lane:
                 flip = product
         for point in points:
             sample = project_sample(config, camera, point, flip)
@@ -397,6 +418,11 @@ class RingNode:
 
     def __init__(self):
         self.shadow = {}
+        self.reset()
+
+    def reset(self):
+        """A ring reset: camera_enable returns to 0x003F, the others keep their values."""
+        self.shadow[REG_CAMERA_ENABLE] = CAMERA_ENABLE_RESET
 
     def packet(self, data):
         operation, node = data[0] >> 6, data[0] & 0x3F

@@ -8,9 +8,10 @@ import pytest
 
 from bev_model import (
     Cell, Config, RingNode, Sample, TileRequest, average, bank_word, blend, camera_lane,
-    camera_matrix, cell_output, cell_points, cell_samples, count_reciprocal, fill_beats,
-    pack_channels, pixel, pixel_word, project, project_sample, reciprocal, register_mask,
-    ring_packet, to_signed, OP_COMMIT, OP_NONE, OP_READ, OP_WRITE,
+    camera_matrix, cell_cycles, cell_output, cell_points, cell_samples, cell_tiles,
+    count_reciprocal, enabled_mask, fill_beats, pack_channels, pixel, pixel_word, project,
+    project_sample, reciprocal, register_mask, ring_packet, to_signed, CAMERAS,
+    OP_COMMIT, OP_NONE, OP_READ, OP_WRITE, REG_CAMERA_ENABLE,
 )
 
 
@@ -310,7 +311,8 @@ def test_register_masks():
     assert register_mask(0x4E) == 0
     assert register_mask(0x54) == 0x7FF
     assert register_mask(0x58) == 0x7F
-    assert register_mask(0x59) == 0
+    assert register_mask(0x59) == 0x3F
+    assert register_mask(0x5A) == 0
 
 
 def test_ring_node_forwarding():
@@ -336,6 +338,7 @@ def test_config_registers_round_trip():
                     image_height=480, depth_min=2, depth_max=4000, self_test=0x55)
     config.matrix[5][11] = -32768
     config.bank_mask[2] = 0b0101
+    config.camera_enable = 0b101101
     assert Config.from_registers(config.registers()) == config
 
 
@@ -352,3 +355,99 @@ def test_camera_axis_hits_image_centre():
     v = 64 * (15 * sample.tile_y + sample.pixel_y) + sample.frac_y
     assert abs(u - 160 * 64) <= 64
     assert abs(v - 120 * 64) <= 64
+
+
+# -----------------------------------------------------------------------------
+# Camera enable
+# -----------------------------------------------------------------------------
+
+def six_camera_config():
+    """Every camera sees the cell, each in tile column tile_x = camera."""
+    config = direct_config()
+    for camera in range(CAMERAS):
+        config.matrix[camera] = list(config.matrix[0])
+        config.matrix[camera][3] = 64 * 15 * camera // 4
+    return config
+
+
+def camera_pixels(frame, camera, tile_x, tile_y, x, y, channel):
+    return 20 * camera - 50 + channel
+
+
+def test_enable_reset_value():
+    assert Config().camera_enable == 0x3F
+    assert Config.from_registers({}).camera_enable == 0x3F
+    assert Config.from_registers({REG_CAMERA_ENABLE: 0xFFC5}).camera_enable == 0x05
+
+
+def test_each_camera_disabled():
+    config = six_camera_config()
+    word = Cell(grid_x=0, grid_y=0, ground_z=64 * 2, camera_mask=0x3F, frame=0).word()
+    assert {s.camera for s in cell_samples(config, word)} == set(range(CAMERAS))
+    assert cell_cycles(config, word) == 24
+    for camera in range(CAMERAS):
+        config.camera_enable = 0x3F & ~(1 << camera)
+        samples = cell_samples(config, word)
+        assert len(samples) == 40
+        assert camera not in {s.camera for s in samples}
+        assert camera not in {tag[1] for tag in cell_tiles(config, word)}
+        assert cell_cycles(config, word) == 24
+        named = Cell(grid_x=0, grid_y=0, ground_z=64 * 2, camera_mask=config.camera_enable, frame=0).word()
+        config.camera_enable = 0x3F
+        expected = cell_output(config, named, 0, camera_pixels)
+        config.camera_enable = 0x3F & ~(1 << camera)
+        assert cell_output(config, word, 0, camera_pixels) == expected
+        assert cell_output(config, word, 0, camera_pixels) != cell_output(
+            six_camera_config(), word, 0, camera_pixels)
+
+
+def test_all_cameras_disabled():
+    config = six_camera_config()
+    config.camera_enable = 0
+    word = Cell(grid_x=0, grid_y=0, ground_z=64 * 2, camera_mask=0x3F, frame=1).word()
+    assert cell_samples(config, word) == []
+    assert cell_tiles(config, word) == set()
+    assert cell_cycles(config, word) == 0
+    assert cell_output(config, word, 1, camera_pixels) == 0
+
+
+def test_enable_ignores_cameras_the_cell_does_not_name():
+    config = six_camera_config()
+    config.camera_enable = 0b110011
+    cell = Cell(grid_x=0, grid_y=0, ground_z=64 * 2, camera_mask=0b011110, frame=0)
+    assert enabled_mask(config, cell) == 0b010010
+    assert cell_cycles(config, cell.word()) == 8
+
+
+def test_disabled_camera_moves_lanes():
+    # Cameras 0, 1 and 2 with camera 1 disabled: camera 2 moves to lane 1, so
+    # the self-test of lane 1 (odd product M[0][2] Z, acc[0] = 1024) hits it.
+    config = direct_config()
+    config.pillar_step = 0
+    config.origin_x = 1
+    for camera in range(3):
+        config.matrix[camera] = [1, 0, 1, 0, 0, 1024, 0, 0, 0, 0, 0, 16]
+    config.camera_enable = 0b111101
+    word = Cell(grid_x=0, grid_y=64, ground_z=1023, camera_mask=0b000111, frame=0).word()
+    assert cell_cycles(config, word) == 8
+    assert camera_lane(enabled_mask(config, Cell.decode(word)), 2) == 1
+    plain = cell_samples(config, word)
+    assert [s.frac_x for s in plain] == [1] * 16
+    config.self_test = 1 | 1 << 1 | 2 << 3
+    flipped = cell_samples(config, word)
+    assert [s.camera for s in flipped] == [0] * 8 + [2] * 8
+    assert [s.frac_x for s in flipped] == [1] * 8 + [0] * 8
+
+
+def test_ring_reset_sets_only_camera_enable():
+    node = RingNode()
+    assert node.read(REG_CAMERA_ENABLE) == 0x3F
+    assert node.config().camera_enable == 0x3F
+    node.packet(ring_packet(OP_WRITE, REG_CAMERA_ENABLE, 0xFFFB))
+    node.packet(ring_packet(OP_WRITE, 0x48, 0x0003))
+    assert node.packet(ring_packet(OP_READ, REG_CAMERA_ENABLE)) == [0x81, 0x59, 0x3B, 0x00]
+    assert node.config().camera_enable == 0x3B
+    node.reset()
+    assert node.read(REG_CAMERA_ENABLE) == 0x3F
+    assert node.read(0x48) == 0x3
+    assert node.config().camera_enable == 0x3F
