@@ -75,11 +75,12 @@ module bev_gather #(
   // Configuration ring
   // ==========================================================================
 
-  config_t cfg;
-  logic    configured;
-  logic    commit_request;
-  logic    front_idle;
-  logic    pipe_idle;
+  config_t            cfg;
+  logic [CAMERAS-1:0] camera_enable;
+  logic               configured;
+  logic               commit_request;
+  logic               front_idle;
+  logic               pipe_idle;
 
   cfg_ring u_ring (
     .ring_clk       (ring_clk),
@@ -94,6 +95,7 @@ module bev_gather #(
     .core_rst_n     (core_reset_n),
     .test_mode      (test_mode),
     .cfg            (cfg),
+    .camera_enable  (camera_enable),
     .configured     (configured),
     .commit_request (commit_request),
     .commit_ok      (front_idle & pipe_idle)
@@ -123,6 +125,7 @@ module bev_gather #(
     .cell_in_ready  (cell_in_ready),
     .cell_in_data   (cell_in_data),
     .cfg            (cfg),
+    .camera_enable  (camera_enable),
     .configured     (configured),
     .commit_request (commit_request),
     .front_idle     (front_idle),

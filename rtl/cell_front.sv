@@ -13,6 +13,7 @@ module cell_front #(
   input  logic [63:0]                 cell_in_data,
   input  bev_pkg::config_t            cfg,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic [bev_pkg::CAMERAS-1:0] camera_enable,
   input  logic                        configured,
   input  logic                        commit_request,
   output logic                        front_idle,
@@ -41,7 +42,9 @@ module cell_front #(
   // on the port, whose sender holds it until the transfer. A word is taken
   // only into an empty holding register, and a word of the other frame
   // parity only once its flush has completed. The held cell then waits for
-  // the lanes and a context.
+  // the lanes and a context. The mask is held with its disabled cameras
+  // cleared, so the lane split, the camera count and a cell with no camera
+  // all see the enabled cameras alone.
   logic               ready_q;
   logic               held_q;
   logic [9:0]         held_grid_x_q;
@@ -74,7 +77,7 @@ module cell_front #(
       held_grid_x_q   <= cell_in_data[9:0];
       held_grid_y_q   <= cell_in_data[19:10];
       held_ground_z_q <= cell_in_data[35:20];
-      held_mask_q     <= cell_in_data[41:36];
+      held_mask_q     <= cell_in_data[41:36] & camera_enable;
       held_frame_q    <= cell_in_data[42];
     end
   end

@@ -3,21 +3,22 @@
 // ============================================================================
 
 module cfg_ring (
-  input  logic             ring_clk,
-  input  logic             ring_rst_n,
-  input  logic             ring_in_valid,
-  output logic             ring_in_ready,
-  input  logic [7:0]       ring_in_data,
-  output logic             ring_out_valid,
-  input  logic             ring_out_ready,
-  output logic [7:0]       ring_out_data,
-  input  logic             core_clk,
-  input  logic             core_rst_n,
-  input  logic             test_mode,
-  output bev_pkg::config_t cfg,
-  output logic             configured,
-  output logic             commit_request,
-  input  logic             commit_ok
+  input  logic                        ring_clk,
+  input  logic                        ring_rst_n,
+  input  logic                        ring_in_valid,
+  output logic                        ring_in_ready,
+  input  logic [7:0]                  ring_in_data,
+  output logic                        ring_out_valid,
+  input  logic                        ring_out_ready,
+  output logic [7:0]                  ring_out_data,
+  input  logic                        core_clk,
+  input  logic                        core_rst_n,
+  input  logic                        test_mode,
+  output bev_pkg::config_t            cfg,
+  output logic [bev_pkg::CAMERAS-1:0] camera_enable,
+  output logic                        configured,
+  output logic                        commit_request,
+  input  logic                        commit_ok
 );
 
   import bev_pkg::*;
@@ -26,16 +27,17 @@ module cfg_ring (
   localparam logic [1:0] OP_READ   = 2'd2;
   localparam logic [1:0] OP_COMMIT = 2'd3;
 
-  localparam logic [7:0] ADDRESS_BANK_MASK    = 8'h48;
-  localparam logic [7:0] ADDRESS_ORIGIN_X     = 8'h50;
-  localparam logic [7:0] ADDRESS_ORIGIN_Y     = 8'h51;
-  localparam logic [7:0] ADDRESS_GRID_SHIFT   = 8'h52;
-  localparam logic [7:0] ADDRESS_PILLAR_STEP  = 8'h53;
-  localparam logic [7:0] ADDRESS_IMAGE_WIDTH  = 8'h54;
-  localparam logic [7:0] ADDRESS_IMAGE_HEIGHT = 8'h55;
-  localparam logic [7:0] ADDRESS_DEPTH_MIN    = 8'h56;
-  localparam logic [7:0] ADDRESS_DEPTH_MAX    = 8'h57;
-  localparam logic [7:0] ADDRESS_SELF_TEST    = 8'h58;
+  localparam logic [7:0] ADDRESS_BANK_MASK     = 8'h48;
+  localparam logic [7:0] ADDRESS_ORIGIN_X      = 8'h50;
+  localparam logic [7:0] ADDRESS_ORIGIN_Y      = 8'h51;
+  localparam logic [7:0] ADDRESS_GRID_SHIFT    = 8'h52;
+  localparam logic [7:0] ADDRESS_PILLAR_STEP   = 8'h53;
+  localparam logic [7:0] ADDRESS_IMAGE_WIDTH   = 8'h54;
+  localparam logic [7:0] ADDRESS_IMAGE_HEIGHT  = 8'h55;
+  localparam logic [7:0] ADDRESS_DEPTH_MIN     = 8'h56;
+  localparam logic [7:0] ADDRESS_DEPTH_MAX     = 8'h57;
+  localparam logic [7:0] ADDRESS_SELF_TEST     = 8'h58;
+  localparam logic [7:0] ADDRESS_CAMERA_ENABLE = 8'h59;
 
   localparam logic [7:0] COMMIT_BYTE = {OP_COMMIT, 6'(RING_NODE)};
 
@@ -199,6 +201,22 @@ module cfg_ring (
     .q         (shadow.self_test)
   );
 
+  // The camera enable is the one shadow register with a reset, so that a
+  // host that never writes 0x59 sees every camera enabled. It is a plain
+  // flop register, which needs no clock gate of its own. Its reset waits
+  // until the commit request has been low for a cycle, so that a core copy
+  // still under a falling request never samples it while it changes.
+  logic [CAMERAS-1:0] shadow_camera_enable_q;
+  logic               request_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n && !request_q) begin
+      shadow_camera_enable_q <= '1;
+    end else if (write_shadow && address_q == ADDRESS_CAMERA_ENABLE) begin
+      shadow_camera_enable_q <= write_data[CAMERAS-1:0];
+    end
+  end
+
   // Register read
   always_comb begin
     read_value = '0;
@@ -213,16 +231,17 @@ module cfg_ring (
       end
     end
     case (address_q)
-      ADDRESS_ORIGIN_X:     read_value = shadow.origin_x;
-      ADDRESS_ORIGIN_Y:     read_value = shadow.origin_y;
-      ADDRESS_GRID_SHIFT:   read_value = 16'(shadow.grid_shift);
-      ADDRESS_PILLAR_STEP:  read_value = shadow.pillar_step;
-      ADDRESS_IMAGE_WIDTH:  read_value = 16'(shadow.image_width);
-      ADDRESS_IMAGE_HEIGHT: read_value = 16'(shadow.image_height);
-      ADDRESS_DEPTH_MIN:    read_value = shadow.depth_min;
-      ADDRESS_DEPTH_MAX:    read_value = shadow.depth_max;
-      ADDRESS_SELF_TEST:    read_value = 16'(shadow.self_test);
-      default:              ;
+      ADDRESS_ORIGIN_X:      read_value = shadow.origin_x;
+      ADDRESS_ORIGIN_Y:      read_value = shadow.origin_y;
+      ADDRESS_GRID_SHIFT:    read_value = 16'(shadow.grid_shift);
+      ADDRESS_PILLAR_STEP:   read_value = shadow.pillar_step;
+      ADDRESS_IMAGE_WIDTH:   read_value = 16'(shadow.image_width);
+      ADDRESS_IMAGE_HEIGHT:  read_value = 16'(shadow.image_height);
+      ADDRESS_DEPTH_MIN:     read_value = shadow.depth_min;
+      ADDRESS_DEPTH_MAX:     read_value = shadow.depth_max;
+      ADDRESS_SELF_TEST:     read_value = 16'(shadow.self_test);
+      ADDRESS_CAMERA_ENABLE: read_value = 16'(shadow_camera_enable_q);
+      default:               ;
     endcase
   end
 
@@ -239,7 +258,6 @@ module cfg_ring (
   } commit_state_t;
 
   commit_state_t commit_state_q;
-  logic          request_q;
   logic          ack_seen;
   logic          withhold;
   logic          inject;
@@ -393,7 +411,8 @@ module cfg_ring (
   // ==========================================================================
 
   // The shadow is stable while the synchronized request is high, and the
-  // copy is enabled only then.
+  // copy is enabled only then. The camera enable takes the word's top bits,
+  // so that the bits of release 1.0 keep their positions.
   for (genvar camera = 0; camera < CAMERAS; camera++) begin : gen_active_camera
 
     cfg_word #(.WIDTH(12 * 16 + 4)) u_camera (
@@ -406,14 +425,16 @@ module cfg_ring (
 
   end
 
-  cfg_word #(.WIDTH(16 + 16 + 4 + 16 + 11 + 11 + 16 + 16 + 7)) u_geometry (
+  cfg_word #(.WIDTH(CAMERAS + 16 + 16 + 4 + 16 + 11 + 11 + 16 + 16 + 7)) u_geometry (
     .clk       (core_clk),
     .test_mode (test_mode),
     .enable    (copy),
-    .d         ({shadow.origin_x, shadow.origin_y, shadow.grid_shift, shadow.pillar_step,
+    .d         ({shadow_camera_enable_q,
+                 shadow.origin_x, shadow.origin_y, shadow.grid_shift, shadow.pillar_step,
                  shadow.image_width, shadow.image_height, shadow.depth_min, shadow.depth_max,
                  shadow.self_test}),
-    .q         ({cfg.origin_x, cfg.origin_y, cfg.grid_shift, cfg.pillar_step,
+    .q         ({camera_enable,
+                 cfg.origin_x, cfg.origin_y, cfg.grid_shift, cfg.pillar_step,
                  cfg.image_width, cfg.image_height, cfg.depth_min, cfg.depth_max,
                  cfg.self_test})
   );
