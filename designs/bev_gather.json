@@ -73,7 +73,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_timing +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=random +seed=1",
+      "+test=cameras +verilator+rand+reset+2 +verilator+seed+13",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
