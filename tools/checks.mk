@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift, reset, latency and epoch simulations
+# checks.mk: scan shift, reset, latency, epoch and camera simulations
 # ============================================================================
 
 # Included by the top Makefile, or run alone with make -f tools/checks.mk.
@@ -277,3 +277,47 @@ scan-shift-fault:
 .PHONY: scan-fault-run
 scan-fault-run:
 	$(call scan_run,$(SCAN_FAULT_DIR))
+
+# ----------------------------------------------------------------------------
+# Camera enable
+# ----------------------------------------------------------------------------
+
+# The testbench's camera enable tests, in four states. The fill epoch has no
+# reset, so the registers start at 0 as in the latency run.
+CAMERA_DIR   := $(CHECK_DIR)/camera_enable
+CAMERA_FILES := rtl/bev_pkg.sv $(filter-out rtl/bev_pkg.sv,$(sort $(TOP_RTL) $(BANK_RTL))) \
+                $(MACRO_MODELS) tb/bev_tb_pkg.sv tb/stream_check.sv tb/bev_gather_tb.sv
+
+# $(1) run folder, $(2) sources, $(3) test
+define camera_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	$(SIM) sim -f $(1)/files.f --top bev_gather_tb --seed $(CHECK_SEED) --x-initial 0 \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) +test=$(3) +period_ns=0.943 > $(1)/sim.log 2>&1; \
+	  status=$$?; grep "BENCH\|cells in\|^ERROR" $(1)/sim.log | head -20; \
+	  test $$status -eq 0 && test "$$(tail -1 $(1)/sim.log)" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(1)/sim.log
+endef
+
+.PHONY: camera-enable-check camera-enable-check-fault camera-enable-fault-run
+camera-enable-check:
+	$(call camera_run,$(CAMERA_DIR),$(CAMERA_FILES),cameras)
+
+# The fault copy of the ring keeps camera_enable through the ring reset, so
+# it powers up at 0. The power-up test must read 0x0000 and fail.
+CAMERA_FAULT := $(CAMERA_DIR)/fault
+
+camera-enable-check-fault:
+	@mkdir -p $(CAMERA_FAULT)
+	sed -e "s/shadow_camera_enable_q <= '1;/shadow_camera_enable_q <= shadow_camera_enable_q;/" \
+	    rtl/cfg_ring.sv > $(CAMERA_FAULT)/cfg_ring.sv
+	@test $$(grep -c "shadow_camera_enable_q <= shadow_camera_enable_q;" $(CAMERA_FAULT)/cfg_ring.sv) -eq 1 \
+	  || { echo "the fault edit no longer matches rtl/cfg_ring.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory -f tools/checks.mk camera-enable-fault-run; then \
+	  echo "the camera enable tests passed a ring whose camera_enable has no reset"; exit 1; \
+	fi
+	@grep -q "camera power-up: camera_enable reads 0000, expected 003f$$" $(CAMERA_FAULT)/sim.log \
+	  || { echo "the camera enable tests failed the faulty ring for another cause"; exit 1; }
+	@echo "the power-up test read camera_enable at 0x0000 from the faulty ring and failed, as it must"
+
+camera-enable-fault-run:
+	$(call camera_run,$(CAMERA_FAULT),$(subst rtl/cfg_ring.sv,$(CAMERA_FAULT)/cfg_ring.sv,$(CAMERA_FILES)),camera_power_up)
