@@ -14,6 +14,14 @@ TOP_SDC       ?= constraints/bev_gather.sdc
 
 BANK_FLOW     := build/bev_bank/flow
 TOP_FLOW      := build/bev_gather/flow
+
+# Release 1.1 takes the routed top of release 1.0.1 onto its RTL by a logic
+# patch (patch.mk). TOP_ECO empty lays the top out from its netlist.
+TOP_ECO         ?= patch
+ECO_BASE_COMMIT ?= c79e66a29f9e4962154083916b3e531d63d53f34
+ECO_BASE        := build/eco_base
+ECO_BASE_TOP    := $(ECO_BASE)/build/bev_gather/flow
+PATCH_DIR       := $(TOP_FLOW)/patch
 FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
                  7_global_place 8_scan_stitch 9_detail_place 10_cts 11_global_route \
                  12_detail_route 13_finish 14_eco
@@ -87,7 +95,8 @@ $(call stage_stamp,$(2),16_report,flow/final_report.tcl)
 $(call stage_stamp,$(2),15_gds,flow/gds_merge.py)
 endef
 
-# $(1) level, $(2) build folder
+# $(1) level, $(2) build folder, $(3) patch where the ECO stage takes a
+# released database onto new RTL
 define level_rules
 $(2)/1_floorplan.odb: $($(1)_NETLIST) $(2)/stamps/1_floorplan.sha
 	$$(call run_stage,$(1),$(2),1_floorplan,flow/$($(1)_DIR)/floorplan.tcl)
@@ -132,12 +141,21 @@ $(2)/13_finish.odb: $(2)/12_detail_route.odb $(2)/stamps/13_finish.sha
 	$$(call run_stage,$(1),$(2),13_finish,flow/finish.tcl,$(ROUTE_CORNERS))
 # The ECO stage applies the level's list of changes, none or some, to the
 # finished database and writes the final views. Views that come out
-# unchanged keep their dates.
+# unchanged keep their dates. With a logic patch it starts from the base
+# release's database instead (patch.mk).
+ifeq ($(3),patch)
+$(2)/14_eco.odb: $(ECO_BASE)/base.done $(PATCH_DIR)/patch.tcl $(2)/stamps/14_patch.sha
+	$$(call keep_dates_before,$(2)/final.def $(2)/final.v $(2)/final.spef)
+	$$(call run_stage,$(1),$(2),14_eco,flow/eco_patch.tcl,$(ROUTE_CORNERS),ECO_BASE_DB=$(ECO_BASE_TOP)/14_eco.odb ECO_BASE_SPEF=$(ECO_BASE_TOP)/final.spef ECO_PATCH=$(PATCH_DIR)/patch.tcl)
+	$$(call keep_dates_after,$(2)/final.def $(2)/final.v $(2)/final.spef)
+	@cat $(2)/reports/eco_summary.txt
+else
 $(2)/14_eco.odb: $(2)/13_finish.odb $(2)/stamps/14_eco.sha
 	$$(call keep_dates_before,$(2)/final.def $(2)/final.v $(2)/final.spef)
 	$$(call run_stage,$(1),$(2),14_eco,flow/eco.tcl,$(ROUTE_CORNERS),FLOW_ECO_CHANGES=flow/$($(1)_DIR)/eco_changes.tcl)
 	$$(call keep_dates_after,$(2)/final.def $(2)/final.v $(2)/final.spef)
 	@cat $(2)/reports/eco_summary.txt
+endif
 $(2)/final.def $(2)/final.v $(2)/final.spef: $(2)/14_eco.odb
 	@test -f $$@ || (echo "the ECO stage wrote no $$@"; false)
 
@@ -165,7 +183,7 @@ bev_gather_MACRO_GDS  := $(BANK_FLOW)/final.gds
 $(eval $(call level_stamps,bev_bank,$(BANK_FLOW)))
 $(eval $(call level_stamps,bev_gather,$(TOP_FLOW)))
 $(eval $(call level_rules,bev_bank,$(BANK_FLOW)))
-$(eval $(call level_rules,bev_gather,$(TOP_FLOW)))
+$(eval $(call level_rules,bev_gather,$(TOP_FLOW),$(TOP_ECO)))
 $(eval $(call stage_stamp,$(BANK_FLOW),11_views,flow/views.tcl))
 
 # The top reads the bank's placed abstract and timing view.
