@@ -34,6 +34,7 @@ PARK_RAM_LEF   := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/patch.mk
 include flow/pictures.mk
 include tools/checks.mk
 
@@ -230,7 +231,8 @@ CI_CHECKS := model-test bench-bank bench-top synth-bank cell-mix-fault bank-stit
              equiv-bank-placed early-bank floorplan-check-bank floorplan-check-fault \
              synth-top equiv-top floorplan-check-top early-top \
              scan-shift-bank scan-shift-top scan-shift-fault reset-x-check-bank reset-x-check-top \
-             reset-x-check-fault latency-check latency-check-fault epoch-check epoch-check-fault latency-check-epoch mutant-proofs mutant-proof-fault
+             reset-x-check-fault latency-check latency-check-fault epoch-check epoch-check-fault latency-check-epoch \
+             camera-enable-check camera-enable-check-fault mutant-proofs mutant-proof-fault
 
 # Each check runs even after another has failed, and the last line counts them.
 ci:

@@ -63,8 +63,8 @@ reason = "the core's commit acknowledge, a level held until the request falls"
 scheme = "qualified"
 from   = ["u_ring.gen_shadow_camera*.q*", "u_ring.u_origin_*.q*", "u_ring.u_grid_shift.q*",
           "u_ring.u_pillar_step.q*", "u_ring.u_image_*.q*", "u_ring.u_depth_*.q*",
-          "u_ring.u_self_test.q*"]
-reason = "shadow words stay still while the request is up, and the core copies them only under the synchronized request"
+          "u_ring.u_self_test.q*", "u_ring.shadow_camera_enable_q*"]
+reason = "shadow words stay still while the request is up, and the core copies them only under the synchronized request; the camera enable's ring reset waits until the request is low"
 
 [[crossing]]
 scheme = "reset"
@@ -83,6 +83,20 @@ scheme = "other"
 from   = ["scan_in*"]
 modes  = ["func"]
 reason = "in func mode scan_en is 0 and every scan mux passes D, so no value on a scan input reaches a register; the constraints time only their hold there, and shift mode times them against core_clk and ring_clk"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 from the layout of release 1.0.1
+# ----------------------------------------------------------------------------
+
+# The logic patch removes the gates of the cones it replaces, so placement
+# is judged by the ECO stage's own count of moved cells.
+[frozen]
+start  = "build/eco_base/build/bev_gather/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ring.shadow_camera_enable_q*", "u_ring.u_geometry.q[113]*", "u_ring.u_geometry.q[114]*",
+          "u_ring.u_geometry.q[115]*", "u_ring.u_geometry.q[116]*", "u_ring.u_geometry.q[117]*",
+          "u_ring.u_geometry.q[118]*"]
+reason = "the twelve camera enable flops of release 1.1 join existing clock leaves as new sinks"
 
 # ----------------------------------------------------------------------------
 # Scan and reserved inputs
