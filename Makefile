@@ -207,7 +207,9 @@ SIGNOFF_CHECKS := flat-timing hierarchy-clock hierarchy-clock-window-fault floor
 signoff-bank: bank-route
 	signoff run signoff/bev_bank.toml $(SIGNOFF_FLAGS)
 
-signoff-top: top-route
+# The top's levels and power checks read the bank's finished run, so the
+# bank's run must end before the top's starts, also under make -j.
+signoff-top: top-route | signoff-bank
 	signoff run signoff/bev_gather.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-bank signoff-top
