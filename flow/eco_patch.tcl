@@ -225,9 +225,11 @@ global_connect
 check_placement -verbose
 check_supplies
 
-detailed_route -check_only -output_drc $reports/patch_drc.rpt \
+# The router's check of the patched layout is the ECO stage's report, which
+# the final report reads.
+detailed_route -check_only -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-set file [open $reports/patch_drc.rpt]
+set file [open $reports/eco_drc.rpt]
 set violations [regexp -all {violation type:} [read $file]]
 close $file
 if {$violations > 0} {

@@ -5,8 +5,13 @@
 include = "signoff/bev_gather.limits.toml"
 design  = "designs/bev_gather.json"
 
+# Release 1.1's top is release 1.0.1's routed netlist with a logic patch.
+# Its synthesis stage is that patched netlist: a fresh synthesis of the 1.1
+# RTL maps the accumulator otherwise, and 104 of its registers stayed
+# undecided against the routed one. The rtl check proves the top against
+# the 1.1 RTL.
 [files]
-synth = "build/bev_gather/synth/bev_gather.v"
+synth = "build/bev_gather/flow/patch/patched.v"
 def   = "build/bev_gather/flow/final.def"
 gds   = "build/bev_gather/flow/final.gds"
 
