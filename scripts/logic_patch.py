@@ -146,7 +146,15 @@ class Netlist:
         if name.startswith("\\"):
             name = name[1:]
         pins = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", match.group(3)):
+        connections = match.group(3)
+        # A block's bus pin takes a concatenation, most significant bit first.
+        for pin, members in re.findall(r"\.(\w+)\s*\(\s*\{([^{}]*)\}\s*\)", connections):
+            nets = [net.strip() for net in re.findall(r"\\\S+\s|[^,\s]+", members + " ")]
+            nets = [net for net in nets if net]
+            for index, net in enumerate(nets):
+                pins[f"{pin}[{len(nets) - 1 - index}]"] = net
+        connections = re.sub(r"\.(\w+)\s*\(\s*\{[^{}]*\}\s*\)", "", connections)
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
             net = net.strip()
             if net:
                 pins[pin] = net
@@ -563,6 +571,24 @@ class Patch:
             for name in self.removed:
                 out.write(f"patch_remove {{{name}}}\n")
 
+    # Pin connections, a bus pin as one concatenation.
+    @staticmethod
+    def connections(pins):
+        buses = defaultdict(dict)
+        single = []
+        for pin, net in pins.items():
+            bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if bit:
+                buses[bit.group(1)][int(bit.group(2))] = net
+            else:
+                single.append(f".{pin}({net_token(net)})")
+        for bus, bits in buses.items():
+            if sorted(bits) != list(range(len(bits))):
+                fail(f"bus pin {bus} has bits {sorted(bits)}")
+            members = ", ".join(net_token(bits[index]) for index in range(len(bits) - 1, -1, -1))
+            single.append(f".{bus}({{{members}}})")
+        return sorted(single)
+
     def write_verilog(self, path):
         removed = set(self.removed)
         with open(path, "w") as out:
@@ -579,7 +605,7 @@ class Patch:
             for name in order:
                 master = self.masters[name]
                 pins = self.pins_of[name]
-                connections = ",\n    ".join(f".{pin}({net_token(net)})" for pin, net in sorted(pins.items()))
+                connections = ",\n    ".join(self.connections(pins))
                 out.write(f"  {master} {instance_token(name)}(\n    {connections}\n  );\n")
             out.write("endmodule\n")
 
