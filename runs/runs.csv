@@ -34,3 +34,5 @@ bank_route_03,bev_bank,routed,17.1,0,13.3,,0,,
 top_route_08,bev_gather,routed,3.5,0,5.9,,0,,
 signoff_06_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
 signoff_06_top,bev_gather,signoff,28.4,0,6.1,,0,13878.1,
+release_02_bank,bev_bank,release,23.2,0,12.2,,0,2093.9,
+release_02_top,bev_gather,release,28.4,0,6.1,,0,13878.1,
