@@ -79,19 +79,18 @@ The following table lists every finding with its fix.
          without reset powers up at random and drops             rule of the reset timing, and the host        commit without a write of 0x59);
          random cameras                                          writes 0x59 again after any ring reset        ``camera_power_up`` (no write of
                                                                  before it commits                             0x59 after power-up)
-   R15   The routed top cannot be taken onto a         serious   The change is applied to the database's own   equivalence of the patched
-         freshly synthesized netlist, because its                netlist as a logic patch. New flops join the  netlist, scan shift through every
-         database holds scan flops and chains,                   scan chains and existing clock leaves, and    chain, the ECO record's count of
-         clock-tree buffers, repeaters and the hold              the patched netlist is proven equivalent to   moved cells (not run yet)
-         cells of ECO 01, which synthesis never makes            the 1.1 RTL with ``scan_en`` and
-                                                                 ``test_mode`` at 0
-   R16   A change in the shared package rebuilds the   serious   The package stays byte-identical, and the     the bank's hand-off checksums
-         bank                                                    enable reaches the cell front on a port of    equal to those of release 1.0.1
-                                                                 its own from the ring                         (not run yet)
-   R17   The ECO base cannot be rebuilt once the RTL   serious   The base is pinned as a build from the        a rebuild from a clean checkout
-         holds release 1.1                                       commit of release 1.0.1                       that reproduces the checksum of
-                                                                                                               the 1.0.1 layout before the ECO
-                                                                                                               (not run yet)
+   R15   The routed top cannot be taken onto a         serious   The change is applied to the database's own   ECO 02 (no base cell moved,
+         freshly synthesized netlist, because its                netlist as a logic patch. New flops join the  new flops within 0.7 ps of their
+         database holds scan flops and chains,                   scan chains and existing clock leaves, and    leaves), scan shift through all 32
+         clock-tree buffers, repeaters and the hold              the patched netlist is proven equivalent to   chains, Signoff 07 (``equiv`` and
+         cells of ECO 01, which synthesis never makes            the 1.1 RTL with ``scan_en`` and              ``rtl`` at ``scan_en`` and
+                                                                 ``test_mode`` at 0                            ``test_mode`` 0)
+   R16   A change in the shared package rebuilds the   serious   The package stays byte-identical, and the     Signoff 07: bank views equal to
+         bank                                                    enable reaches the cell front on a port of    release 1.0.1's by checksum, GDS
+                                                                 its own from the ring                         by layout comparison
+   R17   The ECO base cannot be rebuilt once the RTL   serious   The base is pinned as a build from the        Signoff 07: ``make eco-base`` in a
+         holds release 1.1                                       commit of release 1.0.1                       clean checkout rebuilds 1.0.1 and
+                                                                                                               its six view checksums match
    R18   A clock window of 20 ps at SS and FF          serious   The window is stated at FF from both sides    ``make hierarchy-clock`` (clock
          misstates the budgets: the ``-min`` figures             of every group's ``-min``, and at SS against  table at SS and FF, window check,
          are fast-corner figures, ``ret_*`` allows               each ``-max`` margin. ``u_bank0``'s clock     budget table; top route 08),
@@ -124,7 +123,7 @@ The covers are the runs of the top-level testbench, the RTL assertions, the
 protocol models and the flow runs named above. Every testbench run of
 release 1.0 passes on the RTL (Bench 01), and both protocol models pass with
 each fix shown necessary by a model with that fix switched off. The runs
-that cover R14 are new in release 1.1, and the covers of R15 to R17 are runs
-of the netlist change that is made for that release. The flow covers stand as
-the table says: a cover marked "not run yet" has no result so far, and the
-top's trial global route still overflows.
+that cover R14 are new in release 1.1 and pass on its RTL, and the covers of
+R15 to R17 are runs of the netlist change made for that release (ECO 02,
+Signoff 07). The flow covers stand as the table says, and the top's trial
+global route still overflows.

@@ -86,3 +86,10 @@ home folder, in 1,070 s (24 passed, 0 failed).
 
 At the release record, commit 6b69cf8, a clean clone with an empty home
 folder passed in 1,142 s (24 passed, 0 failed).
+
+On commit 3d99c71, which adds the fill epoch and camera enable runs and
+takes the top through the logic patch, a clean clone with an empty home
+folder passed in 1,763 s (29 passed, 0 failed). It ran beside the top's
+sign-off run of Signoff 07 and the layout checks, which slowed it past the
+aim of 20 minutes. Later commits change documents, records and the tool
+interface only.

@@ -36,3 +36,7 @@ signoff_06_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
 signoff_06_top,bev_gather,signoff,28.4,0,6.1,,0,13878.1,
 release_02_bank,bev_bank,release,23.2,0,12.2,,0,2093.9,
 release_02_top,bev_gather,release,28.4,0,6.1,,0,13878.1,
+eco_02,bev_gather,eco,4.2,0,6.4,,0,13919.1,
+top_scratch_11,bev_gather,routed,20.0,0,6.4,,0,14057.4,
+signoff_07_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
+signoff_07_top,bev_gather,signoff,28.4,0,6.1,,0,13919.1,

@@ -8,23 +8,23 @@ bev_bank,excepted_endpoints,0
 bev_bank,exceptions,4
 bev_bank,hold_slack_ns,0.012186
 bev_bank,period_ns,0.943
-bev_bank,power_mw,36.1933
+bev_bank,power_mw,36.1741
 bev_bank,setup_slack_ns,0.02316
 bev_bank,synth_cells,11893
 bev_bank,timed_endpoints,7974
 bev_bank,wire_length_um,119500
 bev_gather,bench_bank_latency_spread,0
 bev_gather,bench_cycles_per_cell,8
-bev_gather,cell_area_um2,13878.1
+bev_gather,cell_area_um2,13919.1
 bev_gather,core_area_um2,46911.2
 bev_gather,die_area_um2,108712
-bev_gather,excepted_endpoints,7114
+bev_gather,excepted_endpoints,7150
 bev_gather,exceptions,14
 bev_gather,hold_slack_ns,0.006117
 bev_gather,max_delays_ns,15.943
 bev_gather,period_ns,0.943
-bev_gather,power_mw,200.687
+bev_gather,power_mw,200.57
 bev_gather,setup_slack_ns,0.028426
-bev_gather,synth_cells,68163
-bev_gather,timed_endpoints,62342
-bev_gather,wire_length_um,842645
+bev_gather,synth_cells,91297
+bev_gather,timed_endpoints,62390
+bev_gather,wire_length_um,872070
