@@ -321,3 +321,37 @@ camera-enable-check-fault:
 
 camera-enable-fault-run:
 	$(call camera_run,$(CAMERA_FAULT),$(subst rtl/cfg_ring.sv,$(CAMERA_FAULT)/cfg_ring.sv,$(CAMERA_FILES)),camera_power_up)
+
+# ----------------------------------------------------------------------------
+# Routed netlists against the RTL
+# ----------------------------------------------------------------------------
+
+# A routed netlist holds scan flops, tree buffers, repair and patch cells
+# that no synthesis wrote, so it is compared from the reset on, with scan
+# and test mode off and the scan outputs left out of both sides. Fill and
+# tap cells drop out as cells without logic.
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET  ?= 3600
+
+# $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) clocks,
+# $(6) macro Liberty, $(7) hints, $(8) reset
+define prove_routed
+	tclsh tools/eqcheck_job.tcl $(1) top $(2) reference $(3) netlist $(4) \
+	  clocks "$(5)" libraries "$(EQUIV_CELL_LIBS) $(6)" hold "scan_en 0 test_mode 0" hints "$(7)" \
+	  drop_ports scan_out reset "$(8)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) > /dev/null
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -o "Verdict: [A-Z -]*([a-z 0-9]*)" run.log || tail -3 run.log; exit $$status
+endef
+
+# A netlist that must fail: exit 1 (a difference) passes the fault run, and
+# any other exit, a proof or no answer among them, fails it.
+# $(1) run folder, and the rest as for prove_routed
+define prove_routed_fault
+	tclsh tools/eqcheck_job.tcl $(1) top $(2) reference $(3) netlist $(4) \
+	  clocks "$(5)" libraries "$(EQUIV_CELL_LIBS) $(6)" hold "scan_en 0 test_mode 0" hints "$(7)" \
+	  drop_ports scan_out reset "$(8)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) > /dev/null
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -o "Verdict: [A-Z -]*([a-z 0-9]*)" run.log || tail -3 run.log; \
+	  if test $$status -eq 1; then echo "the changed netlist was found unequal, as it must"; \
+	  else echo "the changed netlist was not found unequal (exit $$status)"; exit 1; fi
+endef

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # tclsh tools/eqcheck_job.tcl RUN_DIR key value ...
-#   top, reference, netlist, hints, clocks, libraries, hold, drop_ports
+#   top, reference, netlist, hints, clocks, libraries, hold, drop_ports,
+#   reset, reset_cycles, budget, threads
 #
 # eqcheck refuses inputs in its working folder and paths through a symbolic
 # link, so the run folder is resolved and the inputs are copied one folder
@@ -11,7 +12,7 @@
 # reference is written without it).
 
 set run_dir [file normalize [lindex $argv 0]]
-set options [dict create hints {} hold {} drop_ports {} budget 3600]
+set options [dict create hints {} hold {} drop_ports {} reset {} reset_cycles 4 budget 3600 threads 0]
 foreach {key value} [lrange $argv 1 end] {
   dict set options $key $value
 }
@@ -121,8 +122,18 @@ if {[dict size [dict get $options hold]]} {
   set held [lmap {name value} [dict get $options hold] { string cat "$name: $value" }]
   lappend lines "constants: \{[join $held {, }]\}"
 }
+# A netlist with registers that synthesis never wrote, such as scan flops,
+# is compared from the reset on.
+if {[dict size [dict get $options reset]]} {
+  set held [lmap {name value} [dict get $options reset] { string cat "$name: $value" }]
+  lappend lines "reset: \{[join $held {, }]\}"
+  lappend lines "reset_cycles: [dict get $options reset_cycles]"
+}
 if {[llength $hint_paths]} {
   lappend lines "hints: [quoted $hint_paths]"
+}
+if {[dict get $options threads] > 0} {
+  lappend lines "threads: [dict get $options threads]"
 }
 write_text $run_dir/job.yaml "[join $lines \n]\n"
 puts $run_dir
