@@ -7,7 +7,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 8
 
 .DEFAULT_GOAL := synth
-.PHONY: FORCE synth synth-bank synth-top equiv-bank equiv-top equiv-bank-placed \
+.PHONY: FORCE synth synth-bank synth-top equiv-bank equiv-top equiv-bank-placed equiv-bank-routed equiv-top-routed equiv-routed-fault \
         cell-mix-fault bank-stitched model-test bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
@@ -171,6 +171,34 @@ bank-stitched: $(BANK_PLACED).def
 equiv-bank-placed: $(BANK_PLACED).v build/bev_bank/equiv/reference_scan.v
 	$(call prove,build/bev_bank/equiv/placed,bev_bank,build/bev_bank/equiv/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
 
+# The routed netlists of both levels against the RTL, from the reset on.
+# The top's is the ECO stage's, so this proves the logic patch whole.
+TOP_REFERENCE_SCAN := build/bev_gather/equiv/reference_scan.v
+
+$(TOP_REFERENCE_SCAN): $(TOP_SYNTH)/inputs.sha
+	$(call write_reference,bev_gather,$@,$(TOP_SYNTH_RTL),$(TOP_MACRO_LIBS),$(TOP_BOXES),scan_out)
+
+equiv-bank-routed: $(BANK_FLOW)/final.v build/bev_bank/equiv/reference_scan.v
+	$(call prove_routed,build/bev_bank/equiv/routed,bev_bank,build/bev_bank/equiv/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),$(BANK_SYNTH)/stages,core_rst_n 0)
+
+equiv-top-routed: $(TOP_FLOW)/final.v $(TOP_REFERENCE_SCAN)
+	$(call prove_routed,build/bev_gather/equiv/routed,bev_gather,$(TOP_REFERENCE_SCAN),$<,core_clk ring_clk,$(TOP_MACRO_LIBS),$(TOP_SYNTH)/stages,core_rst_n 0 ring_rst_n 0)
+
+# The fault copy of the routed top drives ring_out_data[0], which carries
+# the patched read-back of 0x59, through an inverter in place of its output
+# buffer. A swap of two camera enable flops' next values was tried first and
+# had no answer after 30 minutes, since only a long run from the reset shows
+# it at a port.
+EQUIV_FAULT := build/bev_gather/equiv/fault
+
+equiv-routed-fault: $(TOP_FLOW)/final.v $(TOP_REFERENCE_SCAN)
+	@mkdir -p $(EQUIV_FAULT)
+	perl -0pe 's/BUFx2_ASAP7_75t_L(\s+\S+\s+\(\.A\([^)]*\),\s*\.Y\(ring_out_data\[0\]\)\))/INVx2_ASAP7_75t_L$$1/' \
+	  $< > $(EQUIV_FAULT)/final.v
+	@test $$(diff $< $(EQUIV_FAULT)/final.v | grep -c '^>') -eq 1 \
+	  || { echo "the fault edit no longer matches the routed top"; exit 1; }
+	$(call prove_routed_fault,$(EQUIV_FAULT)/run,bev_gather,$(TOP_REFERENCE_SCAN),$(EQUIV_FAULT)/final.v,core_clk ring_clk,$(TOP_MACRO_LIBS),$(TOP_SYNTH)/stages,core_rst_n 0 ring_rst_n 0)
+
 # ----------------------------------------------------------------------------
 # Signoff
 # ----------------------------------------------------------------------------
@@ -201,7 +229,7 @@ early: early-bank early-top
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing hierarchy-clock hierarchy-clock-window-fault floorplan-check-routed cell-mix-routed \
                   scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
-                  mutant-proofs
+                  mutant-proofs equiv-bank-routed equiv-top-routed equiv-routed-fault
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-route

@@ -266,7 +266,9 @@ are left without a load. The ECO stage (``flow/eco_patch.tcl``) applies
 these edits to the base database, places the new cells with every other
 cell locked, routes their nets, repairs timing on extracted wires with the
 base's cells still locked, and writes the views, the scan chain report,
-and each new flop's clock against its leaf. The bank does not change. With
+and each new flop's clock against its leaf. ``make equiv-top-routed``
+then proves the patched and routed top equal to the present RTL. The bank
+does not change. With
 ``TOP_ECO`` empty the top is laid out from its netlist, and ``make
 top-route-scratch`` does so beside the patched top for comparison.
 
@@ -286,8 +288,10 @@ The following items were not checked, or were checked only in part.
   figure through a RAM is an estimate.
 * The clock window of section 11 is restated from the measured spread of
   the bank and top registers, not met at the first window of -20 to +5 ps.
-* The project's own equivalence run of the routed top, on the whole
-  netlist, ended without an answer after 24 minutes, since no
-  relation between the registers was found without a reset constraint.
-  The sign-off command's ``equiv`` and ``rtl`` checks prove the routed and
-  patched netlists.
+* The sign-off command's ``rtl`` check leaves part of each level to
+  random simulation (1,377 of 46,251 compare points of the top, in the
+  accumulator's sums, and 624 of 5,567 of the bank). ``make
+  equiv-bank-routed equiv-top-routed`` proves both routed netlists equal
+  to the RTL from the reset on, with ``scan_en`` and ``test_mode`` at 0,
+  so the equivalence holds from the reset and in the functional mode
+  only.
