@@ -82,13 +82,13 @@ The following table lists every finding with its fix.
    R15   The routed top cannot be taken onto a         serious   The change is applied to the database's own   ECO 02 (no base cell moved,
          freshly synthesized netlist, because its                netlist as a logic patch. New flops join the  new flops within 0.7 ps of their
          database holds scan flops and chains,                   scan chains and existing clock leaves, and    leaves), scan shift through all 32
-         clock-tree buffers, repeaters and the hold              the patched netlist is proven equivalent to   chains, Signoff 07 (``equiv`` and
-         cells of ECO 01, which synthesis never makes            the 1.1 RTL with ``scan_en`` and              ``rtl`` at ``scan_en`` and
-                                                                 ``test_mode`` at 0                            ``test_mode`` 0)
-   R16   A change in the shared package rebuilds the   serious   The package stays byte-identical, and the     Signoff 07: bank views equal to
+         clock-tree buffers, repeaters and the hold              the patched netlist is proven equivalent to   chains, ``make equiv-top-routed``
+         cells of ECO 01, which synthesis never makes            the 1.1 RTL with ``scan_en`` and              (Release 03 build), Signoff 08
+                                                                 ``test_mode`` at 0                            (``equiv``, ``rtl``)
+   R16   A change in the shared package rebuilds the   serious   The package stays byte-identical, and the     Hand-off 04: bank views equal to
          bank                                                    enable reaches the cell front on a port of    release 1.0.1's by checksum, GDS
                                                                  its own from the ring                         by layout comparison
-   R17   The ECO base cannot be rebuilt once the RTL   serious   The base is pinned as a build from the        Signoff 07: ``make eco-base`` in a
+   R17   The ECO base cannot be rebuilt once the RTL   serious   The base is pinned as a build from the        Signoff 08: ``make eco-base`` in a
          holds release 1.1                                       commit of release 1.0.1                       clean checkout rebuilds 1.0.1 and
                                                                                                                its six view checksums match
    R18   A clock window of 20 ps at SS and FF          serious   The window is stated at FF from both sides    ``make hierarchy-clock`` (clock
@@ -125,5 +125,5 @@ release 1.0 passes on the RTL (Bench 01), and both protocol models pass with
 each fix shown necessary by a model with that fix switched off. The runs
 that cover R14 are new in release 1.1 and pass on its RTL, and the covers of
 R15 to R17 are runs of the netlist change made for that release (ECO 02,
-Signoff 07). The flow covers stand as the table says, and the top's trial
-global route still overflows.
+Signoff 08, Release 03, Hand-off 04). The flow covers stand as the table
+says, and the top's trial global route still overflows.

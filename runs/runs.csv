@@ -40,3 +40,7 @@ eco_02,bev_gather,eco,4.2,0,6.4,,0,13919.1,
 top_scratch_11,bev_gather,routed,20.0,0,6.4,,0,14057.4,
 signoff_07_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
 signoff_07_top,bev_gather,signoff,28.4,0,6.1,,0,13919.1,
+signoff_08_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
+signoff_08_top,bev_gather,signoff,28.4,0,6.1,,0,13919.1,
+release_03_bank,bev_bank,release,23.2,0,12.2,,0,2093.9,
+release_03_top,bev_gather,release,28.4,0,6.1,,0,13919.1,
