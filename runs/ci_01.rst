@@ -93,3 +93,8 @@ folder passed in 1,763 s (29 passed, 0 failed). It ran beside the top's
 sign-off run of Signoff 07 and the layout checks, which slowed it past the
 aim of 20 minutes. Later commits change documents, records and the tool
 interface only.
+
+On commit feab8e2, which adds the proofs of the routed netlists (outside
+CI) and the records of release 1.1, a clean clone with an empty home
+folder passed in 1,326 s (29 passed, 0 failed), with no other run on the
+machine. Commit 6edf630 adds a log excerpt of the tool interface only.
