@@ -172,7 +172,6 @@ equiv-bank-placed: $(BANK_PLACED).v build/bev_bank/equiv/reference_scan.v
 	$(call prove,build/bev_bank/equiv/placed,bev_bank,build/bev_bank/equiv/reference_scan.v,$<,core_clk,$(BANK_RAM_LIB),scan_en 0,,scan_out)
 
 # The routed netlists of both levels against the RTL, from the reset on.
-# The top's is the ECO stage's, so this proves the logic patch whole.
 TOP_REFERENCE_SCAN := build/bev_gather/equiv/reference_scan.v
 
 $(TOP_REFERENCE_SCAN): $(TOP_SYNTH)/inputs.sha
@@ -184,16 +183,14 @@ equiv-bank-routed: $(BANK_FLOW)/final.v build/bev_bank/equiv/reference_scan.v
 equiv-top-routed: $(TOP_FLOW)/final.v $(TOP_REFERENCE_SCAN)
 	$(call prove_routed,build/bev_gather/equiv/routed,bev_gather,$(TOP_REFERENCE_SCAN),$<,core_clk ring_clk,$(TOP_MACRO_LIBS),$(TOP_SYNTH)/stages,core_rst_n 0 ring_rst_n 0)
 
-# The fault copy of the routed top drives ring_out_data[0], which carries
-# the patched read-back of 0x59, through an inverter in place of its output
-# buffer. A swap of two camera enable flops' next values was tried first and
-# had no answer after 30 minutes, since only a long run from the reset shows
-# it at a port.
+# The fault copy of the routed top drives ring_out_data[0], the read-back
+# of the configuration ring, through an inverter in place of its output
+# buffer.
 EQUIV_FAULT := build/bev_gather/equiv/fault
 
 equiv-routed-fault: $(TOP_FLOW)/final.v $(TOP_REFERENCE_SCAN)
 	@mkdir -p $(EQUIV_FAULT)
-	perl -0pe 's/BUFx2_ASAP7_75t_L(\s+\S+\s+\(\.A\([^)]*\),\s*\.Y\(ring_out_data\[0\]\)\))/INVx2_ASAP7_75t_L$$1/' \
+	perl -0pe 's/BUFx\w+_ASAP7_75t_[RLS]+(\s+\S+\s+\(\.A\([^)]*\),\s*\.Y\(ring_out_data\[0\]\)\))/INVx2_ASAP7_75t_L$$1/' \
 	  $< > $(EQUIV_FAULT)/final.v
 	@test $$(diff $< $(EQUIV_FAULT)/final.v | grep -c '^>') -eq 1 \
 	  || { echo "the fault edit no longer matches the routed top"; exit 1; }

@@ -15,9 +15,10 @@ TOP_SDC       ?= constraints/bev_gather.sdc
 BANK_FLOW     := build/bev_bank/flow
 TOP_FLOW      := build/bev_gather/flow
 
-# Release 1.1 takes the routed top of release 1.0.1 onto its RTL by a logic
-# patch (patch.mk). TOP_ECO empty lays the top out from its netlist.
-TOP_ECO         ?= patch
+# The top is laid out from its netlist. TOP_ECO = patch takes the routed top
+# of the release that ECO_BASE_COMMIT names onto the present RTL by a logic
+# patch instead (patch.mk), as release 1.1 did.
+TOP_ECO         ?=
 ECO_BASE_COMMIT ?= c79e66a29f9e4962154083916b3e531d63d53f34
 ECO_BASE        := build/eco_base
 ECO_BASE_TOP    := $(ECO_BASE)/build/bev_gather/flow

@@ -5,13 +5,8 @@
 include = "signoff/bev_gather.limits.toml"
 design  = "designs/bev_gather.json"
 
-# Release 1.1's top is release 1.0.1's routed netlist with a logic patch.
-# Its synthesis stage is that patched netlist: a fresh synthesis of the 1.1
-# RTL maps the accumulator otherwise, and 104 of its registers stayed
-# undecided against the routed one. The rtl check proves the top against
-# the 1.1 RTL.
 [files]
-synth = "build/bev_gather/flow/patch/patched.v"
+synth = "build/bev_gather/synth/bev_gather.v"
 def   = "build/bev_gather/flow/final.def"
 gds   = "build/bev_gather/flow/final.gds"
 
@@ -88,20 +83,6 @@ scheme = "other"
 from   = ["scan_in*"]
 modes  = ["func"]
 reason = "in func mode scan_en is 0 and every scan mux passes D, so no value on a scan input reaches a register; the constraints time only their hold there, and shift mode times them against core_clk and ring_clk"
-
-# ----------------------------------------------------------------------------
-# Release 1.1 from the layout of release 1.0.1
-# ----------------------------------------------------------------------------
-
-# The logic patch removes the gates of the cones it replaces, so placement
-# is judged by the ECO stage's own count of moved cells.
-[frozen]
-start  = "build/eco_base/build/bev_gather/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring.shadow_camera_enable_q*", "u_ring.u_geometry.q[113]*", "u_ring.u_geometry.q[114]*",
-          "u_ring.u_geometry.q[115]*", "u_ring.u_geometry.q[116]*", "u_ring.u_geometry.q[117]*",
-          "u_ring.u_geometry.q[118]*"]
-reason = "the twelve camera enable flops of release 1.1 join existing clock leaves as new sinks"
 
 # ----------------------------------------------------------------------------
 # Scan and reserved inputs
