@@ -2,7 +2,7 @@
 # bev_bank.toml: signoff configuration of the bank partition
 # ============================================================================
 
-include = "signoff/bev_bank.limits.toml"
+include = ["signoff/bev_bank.limits.toml", "signoff/power_$window.toml"]
 design  = "designs/bev_bank.json"
 
 [files]
@@ -83,3 +83,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement; test_mode drives only the clock gates' test pins, is 0 in function mode, and is exercised by the scan shift simulation"
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# -D window=stream takes the power of the workload's cell stream alone
+# (make power-window), the default that of the whole workload.
+[vars]
+window = "whole"

@@ -2,7 +2,7 @@
 # bev_gather.toml: signoff configuration of the top level
 # ============================================================================
 
-include = "signoff/bev_gather.limits.toml"
+include = ["signoff/bev_gather.limits.toml", "signoff/power_$window.toml"]
 design  = "designs/bev_gather.json"
 
 [files]
@@ -104,3 +104,12 @@ names  = ["cell_in_data[43]", "cell_in_data[44]", "cell_in_data[45]", "cell_in_d
           "cell_in_data[47]", "cell_in_data[48]", "cell_in_data[49]", "cell_in_data[5*]",
           "cell_in_data[6*]"]
 reason = "reserved field: bits 63:43 of the cell word are ignored"
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# -D window=stream takes the power of the workload's cell stream alone
+# (make power-window), the default that of the whole workload.
+[vars]
+window = "whole"
