@@ -40,6 +40,7 @@ include tools/checks.mk
 
 include formal/mutants.mk
 include flow/paths.mk
+include flow/power.mk
 
 ifneq ($(wildcard formal/model.mk),)
 include formal/model.mk
