@@ -4,6 +4,7 @@
 
 module bank_ram (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -11,8 +12,19 @@ module bank_ram (
   output logic [127:0] read_data
 );
 
+  // The macro does nothing on an edge with ce_in low, so its clock is gated
+  // by the same enable to save the clock pin's energy on idle cycles.
+  logic ram_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

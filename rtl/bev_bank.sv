@@ -124,6 +124,7 @@ module bev_bank (
 
   bank_ram u_ram0 (
     .clk          (core_clk),
+    .test_mode    (test_mode),
     .chip_enable  (ram_enable[0]),
     .write_enable (ram_write[0]),
     .address      (ram_address[0]),
@@ -133,6 +134,7 @@ module bev_bank (
 
   bank_ram u_ram1 (
     .clk          (core_clk),
+    .test_mode    (test_mode),
     .chip_enable  (ram_enable[1]),
     .write_enable (ram_write[1]),
     .address      (ram_address[1]),
@@ -142,6 +144,7 @@ module bev_bank (
 
   bank_ram u_ram2 (
     .clk          (core_clk),
+    .test_mode    (test_mode),
     .chip_enable  (ram_enable[2]),
     .write_enable (ram_write[2]),
     .address      (ram_address[2]),
@@ -151,6 +154,7 @@ module bev_bank (
 
   bank_ram u_ram3 (
     .clk          (core_clk),
+    .test_mode    (test_mode),
     .chip_enable  (ram_enable[3]),
     .write_enable (ram_write[3]),
     .address      (ram_address[3]),

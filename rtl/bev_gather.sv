@@ -269,6 +269,7 @@ module bev_gather #(
   ) u_park (
     .core_clk       (core_clk),
     .rst_n          (core_reset_n),
+    .test_mode      (test_mode),
     .park_valid     (park_valid),
     .park_request   (park_request),
     .region_full    (region_full),

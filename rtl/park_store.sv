@@ -7,6 +7,7 @@ module park_store #(
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic [LANES-1:0]              park_valid,
   input  bev_pkg::request_t [LANES-1:0] park_request,
   output logic [bev_pkg::SLOTS-1:0]     region_full,
@@ -231,6 +232,7 @@ module park_store #(
   for (genvar b = 0; b < BANKS; b++) begin : g_ram
     park_ram u_ram (
       .clk           (core_clk),
+      .test_mode     (test_mode),
       .read_enable   (read_enable[b]),
       .read_address  (read_address[b]),
       .read_data     (read_data[b]),

@@ -8,6 +8,7 @@ module bank_ram #(
   parameter int INDEX = 0
 ) (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
