@@ -357,6 +357,51 @@ define prove_routed_fault
 endef
 
 # ----------------------------------------------------------------------------
+# Changed RTL against a released RTL
+# ----------------------------------------------------------------------------
+
+# The proof of a release that keeps the function compares the new netlist
+# with a reference of the released RTL. Where a RAM's clock is gated in one
+# and not in the other, the boxes differ at their clock pins, although the
+# RAM ignores an edge with its enable low. Both sides then take the RAM's
+# simulation model in place of the box, the reference as RTL and the
+# netlist as a netlist of the model built here, whose array is all flops.
+# $(1) model netlist, $(2) model top, $(3) model RTL, $(4) bits in the array
+define ram_model
+	@mkdir -p $(dir $(1))
+	MODEL_TOP=$(2) MODEL_RTL=$(3) MODEL_NETLIST=$(1) MODEL_BITS=$(4) MODEL_THREADS=$(EQUIV_THREADS) \
+	SYNTH_VT_TAGS="$(SYNTH_VT_TAGS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  gatesyn tools/ram_model.tcl > $(1).log 2>&1 || (tail -20 $(1).log; false)
+	@grep -h "PROOF-001\|FLOW-040" $(1).log
+endef
+
+# The stages of the level's synthesis hold the RAMs as boxes, which the
+# proof can't read beside the models, so it runs without hints.
+# $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) model
+# netlists, $(6) clocks, $(7) macro Liberty, $(8) reset
+define prove_release
+	tclsh tools/eqcheck_job.tcl $(1) top $(2) reference $(3) netlist $(4) models "$(5)" \
+	  clocks "$(6)" libraries "$(EQUIV_CELL_LIBS) $(7)" hold "scan_en 0 test_mode 0" \
+	  reset "$(8)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) > /dev/null
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -o "Verdict: [A-Z -]*([a-z 0-9]*)" run.log || tail -3 run.log; exit $$status
+endef
+
+# A netlist that must differ from the released RTL: exit 1 passes the fault
+# run, and any other exit, a proof or no answer among them, fails it.
+# $(1) run folder, and the rest as for prove_release
+define prove_release_fault
+	tclsh tools/eqcheck_job.tcl $(1) top $(2) reference $(3) netlist $(4) models "$(5)" \
+	  clocks "$(6)" libraries "$(EQUIV_CELL_LIBS) $(7)" hold "scan_en 0 test_mode 0" \
+	  reset "$(8)" budget $(EQUIV_BUDGET) threads $(EQUIV_THREADS) > /dev/null
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -o "Verdict: [A-Z -]*([a-z 0-9]*)" run.log || tail -3 run.log; \
+	  grep "points that differ" run.log | cut -c1-300; \
+	  if test $$status -eq 1; then echo "the changed netlist was found unequal to the released RTL, as it must"; \
+	  else echo "the changed netlist was not found unequal to the released RTL (exit $$status)"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
 # Cell-stream window of the power workload
 # ----------------------------------------------------------------------------
 

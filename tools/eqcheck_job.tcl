@@ -3,16 +3,18 @@
 # ============================================================================
 
 # tclsh tools/eqcheck_job.tcl RUN_DIR key value ...
-#   top, reference, netlist, hints, clocks, libraries, hold, drop_ports,
-#   reset, reset_cycles, budget, threads
+#   top, reference, netlist, models, hints, clocks, libraries, hold,
+#   drop_ports, reset, reset_cycles, budget, threads
 #
 # eqcheck refuses inputs in its working folder and paths through a symbolic
 # link, so the run folder is resolved and the inputs are copied one folder
 # below it. A port in drop_ports is taken off the netlist's copy (the
-# reference is written without it).
+# reference is written without it). The netlists in models define macros
+# that the netlist instantiates, so that they are compared by their models
+# and not as boxes.
 
 set run_dir [file normalize [lindex $argv 0]]
-set options [dict create hints {} hold {} drop_ports {} reset {} reset_cycles 4 budget 3600 threads 0]
+set options [dict create models {} hints {} hold {} drop_ports {} reset {} reset_cycles 4 budget 3600 threads 0]
 foreach {key value} [lrange $argv 1 end] {
   dict set options $key $value
 }
@@ -88,6 +90,12 @@ foreach port [dict get $options drop_ports] {
 }
 write_text $run_dir/in/netlist.v $netlist
 
+set model_paths {}
+foreach model [dict get $options models] {
+  file copy $model $run_dir/in/[file tail $model]
+  lappend model_paths in/[file tail $model]
+}
+
 set hint_paths {}
 foreach hint [dict get $options hints] {
   file copy $hint $run_dir/in/[file tail $hint]
@@ -102,7 +110,7 @@ set clocks [dict get $options clocks]
 set lines [list \
   "input_paths:" \
   "  - [quoted {in/reference.v in/reference.v.boxes}]" \
-  "  - [quoted {in/netlist.v in/reference.v.boxes}]" \
+  "  - [quoted [list in/netlist.v {*}$model_paths in/reference.v.boxes]]" \
   "verilog_design1_top: $top" \
   "verilog_design2_top: $top" \
   "liberty_files: [quoted [lmap library [dict get $options libraries] { file normalize $library }]]" \
