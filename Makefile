@@ -8,6 +8,7 @@ SYNTH_THREADS ?= 8
 
 .DEFAULT_GOAL := synth
 .PHONY: FORCE synth synth-bank synth-top equiv-bank equiv-top equiv-bank-placed equiv-bank-routed equiv-top-routed equiv-routed-fault \
+        equiv-bank-release equiv-top-release equiv-release-fault \
         cell-mix-fault bank-stitched model-test bench bench-bank bench-top early early-bank early-top lock ci
 FORCE:
 
@@ -198,6 +199,57 @@ equiv-routed-fault: $(TOP_FLOW)/final.v $(TOP_REFERENCE_SCAN)
 	$(call prove_routed_fault,$(EQUIV_FAULT)/run,bev_gather,$(TOP_REFERENCE_SCAN),$(EQUIV_FAULT)/final.v,core_clk ring_clk,$(TOP_MACRO_LIBS),$(TOP_SYNTH)/stages,core_rst_n 0 ring_rst_n 0)
 
 # ----------------------------------------------------------------------------
+# Equivalence against the previous release
+# ----------------------------------------------------------------------------
+
+# A release that keeps the function proves each level's new netlist equal at
+# its ports to the previous release's RTL, from the reset on, with scan and
+# test mode off. The RAMs are compared by their models on both sides, so the
+# proof also covers a RAM clock that one release gates and the other not.
+PREVIOUS_RELEASE ?= 7b787db
+PREVIOUS_RTL     := build/previous/$(PREVIOUS_RELEASE)
+RELEASE_BANK     := build/bev_bank/equiv/release
+RELEASE_TOP      := build/bev_gather/equiv/release
+BANK_RAM_MODEL   := build/models/fakeram_256x128.v
+PARK_RAM_MODEL   := build/models/fakeregfile_128x64.v
+
+$(PREVIOUS_RTL)/rtl.done:
+	rm -rf $(PREVIOUS_RTL)
+	mkdir -p $(PREVIOUS_RTL)
+	git archive $(PREVIOUS_RELEASE) rtl designs | tar -x -C $(PREVIOUS_RTL)
+	@touch $@
+
+$(BANK_RAM_MODEL): rtl/macros/fakeram_256x128.sv tools/ram_model.tcl
+	$(call ram_model,$@,fakeram_256x128,$<,32768)
+
+$(PARK_RAM_MODEL): rtl/macros/fakeregfile_128x64.sv tools/ram_model.tcl
+	$(call ram_model,$@,fakeregfile_128x64,$<,8192)
+
+$(RELEASE_BANK)/reference.v: $(PREVIOUS_RTL)/rtl.done
+	$(call write_reference,bev_bank,$@,$(addprefix $(PREVIOUS_RTL)/,$(BANK_RTL) rtl/macros/fakeram_256x128.sv),,,)
+
+$(RELEASE_TOP)/reference.v: $(PREVIOUS_RTL)/rtl.done $(TOP_BANK_VIEW)
+	$(call write_reference,bev_gather,$@,$(addprefix $(PREVIOUS_RTL)/,$(TOP_SYNTH_RTL) rtl/macros/fakeregfile_128x64.sv),$(TOP_BANK_VIEW),$(TOP_BOXES),)
+
+equiv-bank-release: $(BANK_SYNTH)/bev_bank.v $(RELEASE_BANK)/reference.v $(BANK_RAM_MODEL)
+	$(call prove_release,$(RELEASE_BANK)/run,bev_bank,$(RELEASE_BANK)/reference.v,$<,$(BANK_RAM_MODEL),core_clk,,core_rst_n 0)
+
+equiv-top-release: $(TOP_SYNTH)/bev_gather.v $(RELEASE_TOP)/reference.v $(PARK_RAM_MODEL)
+	$(call prove_release,$(RELEASE_TOP)/run,bev_gather,$(RELEASE_TOP)/reference.v,$<,$(PARK_RAM_MODEL),core_clk ring_clk,$(TOP_BANK_VIEW),core_rst_n 0 ring_rst_n 0)
+
+# The fault copy of the bank's RAM wrapper gates the RAM clock by the write
+# enable, so no read reaches the RAMs and the returns keep stale data.
+RELEASE_FAULT := build/bev_bank/equiv/release_fault
+
+equiv-release-fault: $(RELEASE_BANK)/reference.v $(BANK_RAM_MODEL)
+	@mkdir -p $(RELEASE_FAULT)
+	sed 's/^\(    \.enable      (\)chip_enable),$$/\1write_enable),/' rtl/bank_ram.sv > $(RELEASE_FAULT)/bank_ram.sv
+	@test $$(diff rtl/bank_ram.sv $(RELEASE_FAULT)/bank_ram.sv | grep -c '^>') -eq 1 \
+	  || { echo "the fault edit no longer matches rtl/bank_ram.sv"; exit 1; }
+	$(call synthesize,bev_bank,$(RELEASE_FAULT)/synth,$(BANK_SDC),$(subst rtl/bank_ram.sv,$(RELEASE_FAULT)/bank_ram.sv,$(BANK_RTL)),$(BANK_RAM_LIB),$(BANK_RAM_LEF),)
+	$(call prove_release_fault,$(RELEASE_FAULT)/run,bev_bank,$(RELEASE_BANK)/reference.v,$(RELEASE_FAULT)/synth/bev_bank.v,$(BANK_RAM_MODEL),core_clk,,core_rst_n 0)
+
+# ----------------------------------------------------------------------------
 # Signoff
 # ----------------------------------------------------------------------------
 
@@ -227,7 +279,8 @@ early: early-bank early-top
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing hierarchy-clock hierarchy-clock-window-fault floorplan-check-routed cell-mix-routed \
                   scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
-                  mutant-proofs equiv-bank-routed equiv-top-routed equiv-routed-fault
+                  mutant-proofs equiv-bank-routed equiv-top-routed equiv-routed-fault \
+                  equiv-bank-release equiv-top-release equiv-release-fault
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-route
