@@ -6,7 +6,7 @@
 # change and extracts again, and a round that loses is undone.
 # Slew is repaired to 10% under the limit: at the top, sign-off's extraction
 # read 48 pins up to 2.2% over it where this one read none.
-repair_routed_timing -rounds 3 -hold_margin $::hold_margin \
+repair_routed_timing -rounds 3 -hold_margin $::hold_margin -hold_args $::hold_options \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
   -design_args [list -slew_margin 10]
 
