@@ -108,10 +108,13 @@ set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
 
+# Hold waits for global routes. On placement estimates the fast corner's
+# hold slack missed the routed one by up to 46 ps, and hold cells put in
+# here stayed where routing showed no need for them.
+run_hook repair_design
 repair_design
 run_hook repair_setup
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -196,6 +196,10 @@ proc run_hook {name} {
   }
 }
 
+# Options of hold repair that a hook may add
+set hold_options {}
+run_hook hold_options
+
 proc open_stage {stage} {
   global build_dir
   read_db $build_dir/$stage.odb

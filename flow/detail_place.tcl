@@ -39,6 +39,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "Port buffers kept from repair: $port_buffers"
 
+run_hook repair_design
 repair_design
 run_hook repair_setup
 repair_timing -setup

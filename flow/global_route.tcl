@@ -21,10 +21,11 @@ estimate_parasitics -global_routing
 
 # Repairs reroute what they touch as they go.
 global_route -start_incremental
+run_hook repair_design
 repair_design
 run_hook repair_setup
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
