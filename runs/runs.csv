@@ -44,3 +44,4 @@ signoff_08_bank,bev_bank,signoff,23.2,0,12.2,,0,2093.9,
 signoff_08_top,bev_gather,signoff,28.4,0,6.1,,0,13919.1,
 release_03_bank,bev_bank,release,23.2,0,12.2,,0,2093.9,
 release_03_top,bev_gather,release,28.4,0,6.1,,0,13919.1,
+signoff_09_top,bev_gather,signoff,23.5,0,6.1,,0,14057.4,

@@ -99,8 +99,9 @@ def unit_of(name):
     if "." in name:
         head = name.split(".")[0]
         return re.sub(r"\[\d+\]$", "", head)
-    if "$_" in name or name.endswith("_reg"):
-        return "(level)"
+    if "$_" in name:
+        match = re.match(r"([A-Za-z]+\d*)_", name)
+        return match.group(1) if match else "(level)"
     return None
 
 
