@@ -126,6 +126,12 @@ while {$cell_area * (1 + $tap_share) > $row_density * [row_area_for $strip]} {
 }
 set strip_for_cells $strip
 
+# The outline of a release that keeps the abstract stays that release's,
+# whatever the derivation asks for, and the rows then hold more.
+if {$released_strip ne ""} {
+  set strip $released_strip
+}
+
 set die_height  [die_height_for $strip]
 set half_height [expr {$die_height / 2}]
 set south_east_strip [expr {$half_height - $core_margin - $bank_height}]

@@ -76,4 +76,56 @@ set_io_pin_constraint -pin_names $east \
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
+# A release that keeps the abstract puts every pin where the released pin
+# table has it, and each port must be in that table once.
+if {$released_pins ne ""} {
+  set sizes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set sizes [[$box getTechLayer] getName] [list [um [$box getDX]] [um [$box getDY]]]
+      }
+    }
+  }
+  set table [open [file join $flow_dir top $released_pins]]
+  set placed {}
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name direction edge layer x y
+    if {[$block findBTerm $name] eq "NULL" || [dict exists $placed $name]} {
+      error "pins.tcl: $name of the released pin table is no port, or is listed twice"
+    }
+    if {![dict exists $sizes $layer]} {
+      error "pins.tcl: the pin placer put no pin on $layer, which the released table uses"
+    }
+    # The table gives a pin's centre rounded down to the nanometre, so the
+    # shape is laid from the edge with the placer's size for its layer.
+    lassign [dict get $sizes $layer] width height
+    set half_x [expr {[dbu $width] / 2}]
+    set half_y [expr {[dbu $height] / 2}]
+    switch $edge {
+      west    { set box [list 0 [expr {[dbu $y] - $half_y}] [dbu $width] [expr {[dbu $y] + [dbu $height] - $half_y}]] }
+      south   { set box [list [expr {[dbu $x] - $half_x}] 0 [expr {[dbu $x] + [dbu $width] - $half_x}] [dbu $height]] }
+      default { error "pins.tcl: $name lies on the $edge edge, which takes no pins" }
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+  close $table
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pins.tcl: port [$bterm getName] is not in the released pin table"
+    }
+  }
+  puts "Pins from the released table: [dict size $placed], shapes $sizes"
+}
+
 save_stage 2_pins

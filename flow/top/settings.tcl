@@ -15,6 +15,12 @@ set place_density       0.60
 # The top's own cells fill at most this share of their rows at synthesis.
 set row_density         0.60
 
+# Outline and pins that chip integration holds, release 1.1's: the west
+# strip of its 233.82 x 464.94 um box and its pin table. Empty lets the
+# derivation and the pin placer set them.
+set released_strip      71.28
+set released_pins       released_pins.csv
+
 # Horizontal tracks that the west strip offers per micron of its height:
 # M2, M4 and M6 together give 62, of which about half are free of cell
 # pins, supply straps and vias.
