@@ -45,3 +45,8 @@ signoff_08_top,bev_gather,signoff,28.4,0,6.1,,0,13919.1,
 release_03_bank,bev_bank,release,23.2,0,12.2,,0,2093.9,
 release_03_top,bev_gather,release,28.4,0,6.1,,0,13919.1,
 signoff_09_top,bev_gather,signoff,23.5,0,6.1,,0,14057.4,
+signoff_10_bank,bev_bank,signoff,28.1,0,3.6,,0,2062.4,
+signoff_10_top,bev_gather,signoff,32.4,0,3.7,,0,13166.9,
+release_04_bank,bev_bank,release,28.1,0,3.6,,0,2062.4,
+release_04_top,bev_gather,release,32.4,0,3.7,,0,13166.9,
+top_place_11,bev_gather,placed,60.5,0,,3,,12820.4,55.29
