@@ -14,7 +14,9 @@ writing it. Each row below is a case that they worked through and that
 failed on the plan as first written. Rows R1 to R13 come from the first
 review. Rows S1 to S5 come from a second reading of the plan. Rows R14 to
 R18 come from the review of the work orders after release 1.0, and rows R14
-to R17 concern the camera enable of release 1.1. The column
+to R17 concern the camera enable of release 1.1. Rows R19 to R23 come from
+the review of the work order of release 1.2, which takes back power and
+area with the function of 1.1. The column
 "Covered by" names the testbench run (``+test=...``), the assertion or the
 flow run that shows the case. Section 3 gives the state of each cover.
 
@@ -99,6 +101,29 @@ The following table lists every finding with its fix.
          banks 1 to 3 stood 52 ps early at SS                    partners did not fit 25 ps, so the window
                                                                  is -20 to +30 ps at FF, with the inputs'
                                                                  ``-min`` at -25 ps
+   R19   The released 1.1 top is release 1.0.1's       serious   Power 01 covers both the released 1.1 and     Power 01, Power 02, Signoff 09
+         routed netlist with a logic patch, so a top             the 1.1 RTL laid out from scratch and signed  (from scratch), Hand-off 05
+         laid out again from the RTL starts from                 off. Each change is judged against the        (outline and pin tables equal to
+         other figures, and a saving would be                    layout from scratch, the targets against the  1.1's)
+         credited to the wrong change                            released 1.1. The top's configuration leaves
+                                                                 the frozen table and the patched netlist
+   R20   A power figure over the whole workload        serious   Logic power is also measured over the cell    ``make power-window``, Power 01
+         rewards gating the configuration and fill               stream of the workload, the same cycles in    and Power 02 (both windows)
+         time, which is about half of its cycles                 every run, and the 10% target applies there
+   R21   An undecided proof would let changed RTL      serious   An RTL change is kept only with a complete    ``make equiv-bank-release equiv-
+         ship while the locked testbench cannot grow             proof from the reset against release 1.1's    top-release equiv-release-fault``
+                                                                 RTL at each level's ports, with ``scan_en``   (Signoff 10, Release 04)
+                                                                 and ``test_mode`` at 0, and a fault copy
+                                                                 that must fail. All three run in ``make
+                                                                 signoff``
+   R22   Hold buffers at the bank's ports are the      serious   The bank's ``-min`` figures, its 10 ps hold   ``make hierarchy-clock`` and flat
+         clock window, and narrowing the bank's                  margin and its port registers stay as in      hold at FF on the release's
+         ``-min`` figures or margin alone fails flat             1.1, and the window is not restated           layouts (Release 04)
+         hold on the new top
+   R23   The utilization targets are met from above,   serious   Area is stated as each level's standard-cell  Power 01 and Power 02 (area by
+         so emptier rows in the same die would pass              area by group, outlines and pins stay, and    group), the floorplan check
+         as recovered area                                       utilization stays at or above its target      (Release 04)
+
    S1    A one-bit frame parity lets a tile from       serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
          two frames ago hit as current                           parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)
                                                                  are invalidated
@@ -125,5 +150,7 @@ release 1.0 passes on the RTL (Bench 01), and both protocol models pass with
 each fix shown necessary by a model with that fix switched off. The runs
 that cover R14 are new in release 1.1 and pass on its RTL, and the covers of
 R15 to R17 are runs of the netlist change made for that release (ECO 02,
-Signoff 08, Release 03, Hand-off 04). The flow covers stand as the table
-says, and the top's trial global route still overflows.
+Signoff 08, Release 03, Hand-off 04). The covers of R19 to R23 are the
+runs of release 1.2 (Power 01 and 02, Signoff 09 and 10, Release 04,
+Hand-off 05). The flow covers stand as the table says, and the top's trial
+global route still overflows.

@@ -115,6 +115,15 @@ the levels, since their drops add. The bank may drop 1% and the top 2%,
 counted from the M9 straps. The SoC's own grid must keep its drop to the
 macro's M9 straps within its own budget, which is outside these 3%.
 
+The macro draws 143.8 mW at TT over the testbench's workload, of which
+the four banks take 27.8 mW each (Release 04, release 1.2; release 1.1
+drew 200.6 mW). The RAM figures in it are estimates: 5 mW for each pixel
+RAM and 3 mW for each park RAM, beside what their timing views charge at
+each clock edge. From release 1.2 each RAM clock is gated by the RAM's own
+enable, so a RAM's clock pin toggles only in the cycles that read or write
+it. A power model for the SoC should take the RAMs' enabled cycles from its
+own traffic. Power 01 and Power 02 give the power by group.
+
 9. Layers, blockages and keep-outs
 ==================================
 
@@ -192,17 +201,17 @@ banks, each bank by its routed netlist and its own parasitics at its
 instance path, confirms them (``make hierarchy-clock``, in the hand-off as
 ``hierarchy_clock.txt``). The following table gives each port group's
 budget and its worst flat slack in each placement, setup at SS and hold at
-FF (Signoff 06, release 1.0.1).
+FF (Release 04, release 1.2).
 
 .. table:: Bank port budgets against flat slack (ps, setup at SS and hold at FF)
 
    ==============  ======  ======  ===============  ===============  ===============  ===============
    Group           -max    -min    ``u_bank0``      ``u_bank1``      ``u_bank2``      ``u_bank3``
    ==============  ======  ======  ===============  ===============  ===============  ===============
-   ``req_*``       450 ps  -25 ps  +281.0, +192.7   +270.0, +183.8   +406.7, +98.1    +588.6, +84.5
-   ``fill_*``      450 ps  -25 ps  +88.1, +148.8    +104.3, +148.2   +280.5, +97.3    +93.5, +95.9
-   ``core_rst_n``  450 ps  -25 ps  +357.2, +208.7   +226.1, +266.1   +589.4, +96.6    +369.9, +189.6
-   ``ret_*``       450 ps  -20 ps  +495.8, +113.2   +575.7, +73.7    +615.9, +24.4    +674.7, +24.1
+   ``req_*``       450 ps  -25 ps  +293.8, +181.9   +373.2, +147.2   +512.5, +87.9    +600.6, +74.5
+   ``fill_*``      450 ps  -25 ps  +149.1, +157.4   +182.3, +128.4   +357.6, +89.0    +143.7, +76.1
+   ``core_rst_n``  450 ps  -25 ps  +375.8, +186.6   +362.6, +228.6   +604.1, +90.0    +617.7, +81.5
+   ``ret_*``       450 ps  -20 ps  +499.1, +101.4   +555.6, +77.4    +685.9, +12.9    +681.9, +16.2
    ==============  ======  ======  ===============  ===============  ===============  ===============
 
 The ``-min`` figures fix a clock window: at FF every bank register's clock
@@ -217,20 +226,22 @@ registers, and the range at the top's own registers.
    ===========  ==========  ===============  ==========  ===============
    Level        Entry, SS   Registers, SS    Entry, FF   Registers, FF
    ===========  ==========  ===============  ==========  ===============
-   ``u_bank0``  172.0 ps    297.1-316.8 ps   117.6 ps    192.0-206.2 ps
-   ``u_bank1``  155.9 ps    280.7-300.4 ps   100.4 ps    174.8-189.0 ps
-   ``u_bank2``  171.9 ps    290.0-309.7 ps   98.2 ps     168.3-182.4 ps
-   ``u_bank3``  169.9 ps    287.6-307.3 ps   100.6 ps    170.5-184.7 ps
-   top                      307.2-323.3 ps               174.8-188.7 ps
+   ``u_bank0``  155.8 ps    291.0-302.5 ps   107.2 ps    184.6-192.5 ps
+   ``u_bank1``  165.9 ps    301.1-312.6 ps   106.5 ps    184.0-191.9 ps
+   ``u_bank2``  162.4 ps    291.4-302.9 ps   94.1 ps     167.4-175.2 ps
+   ``u_bank3``  158.6 ps    288.0-299.5 ps   93.6 ps     167.9-175.7 ps
+   top                      297.4-313.2 ps               169.9-181.3 ps
    ===========  ==========  ===============  ==========  ===============
 
-At FF the bank registers lie between 19.1 ps ahead of and 28.1 ps behind
-their partners, ``u_bank0`` from +5.0 to +28.1 ps. ``u_bank0``'s clock
-repeater in the repeater channel stands before the tree is built, so its
-branch is balanced on its own buffering, and the tree is built on
-estimates from the extraction rules, which price the M7 wires across the
-banks as extracted (Top routes 07 and 08). In release 1.0 that bank was
-clocked 140 to 166 ps (SS) ahead of its partners.
+At FF the bank registers lie between 10.4 ps ahead of and 16.9 ps behind
+their partners, ``u_bank0`` from +6.8 to +16.9 ps (release 1.1: -19.1 to
++28.1 ps). ``u_bank0``'s clock repeater in the repeater channel stands
+before the tree is built, so its branch is balanced on its own buffering,
+and the tree is built on estimates from the extraction rules, which price
+the M7 wires across the banks as extracted (Top routes 07 and 08). In
+release 1.0 that bank was clocked 140 to 166 ps (SS) ahead of its
+partners. The RAM clock gates of release 1.2 sit inside the tree, so each
+RAM's clock pin is balanced with the registers around it.
 
 12. Late changes
 ================
@@ -253,8 +264,8 @@ drive stronger. The list is committed, and ``make route`` applies it, so a
 rebuild from a clean checkout gives the same layout. ECO 01 is the first
 such round.
 
-A late netlist change of the top goes through the logic patch
-(``flow/patch.mk``). Release 1.1 is the first. Its base is the top of the
+A late netlist change of the top can go through the logic patch
+(``flow/patch.mk``, with ``TOP_ECO = patch``). Release 1.1 was made so. Its base is the top of the
 release that ``ECO_BASE_COMMIT`` names, rebuilt from that commit in
 ``build/eco_base`` and checked against the release's checksums
 (``eco/base.sha256``). Synthesis of the present RTL gives the new netlist.
@@ -268,9 +279,10 @@ cell locked, routes their nets, repairs timing on extracted wires with the
 base's cells still locked, and writes the views, the scan chain report,
 and each new flop's clock against its leaf. ``make equiv-top-routed``
 then proves the patched and routed top equal to the present RTL. The bank
-does not change. With
-``TOP_ECO`` empty the top is laid out from its netlist, and ``make
-top-route-scratch`` does so beside the patched top for comparison.
+does not change. With ``TOP_ECO`` empty, the default from release 1.2 on,
+the top is laid out from its netlist, within release 1.1's outline and on
+its pin table (``flow/top/released_pins.csv``), so that the abstract that
+chip integration holds stays the same.
 
 13. Not checked
 ===============
@@ -289,9 +301,11 @@ The following items were not checked, or were checked only in part.
 * The clock window of section 11 is restated from the measured spread of
   the bank and top registers, not met at the first window of -20 to +5 ps.
 * The sign-off command's ``rtl`` check leaves part of each level to
-  random simulation (1,377 of 46,251 compare points of the top, in the
-  accumulator's sums, and 624 of 5,567 of the bank). ``make
+  random simulation (1,335 of 46,259 compare points of the top, in the
+  accumulator's sums, and 624 of 5,571 of the bank, release 1.2). ``make
   equiv-bank-routed equiv-top-routed`` proves both routed netlists equal
-  to the RTL from the reset on, with ``scan_en`` and ``test_mode`` at 0,
-  so the equivalence holds from the reset and in the functional mode
-  only.
+  to the RTL, and ``make equiv-bank-release equiv-top-release`` both
+  syntheses equal to release 1.1's RTL, from the reset on, with
+  ``scan_en`` and ``test_mode`` at 0, so the equivalence holds from the
+  reset and in the functional mode only. The release proofs compare the
+  RAMs by their models.

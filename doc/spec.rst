@@ -104,6 +104,12 @@ of both RAMs are not used, because ``fakeram_256x128``'s ORs each write into
 the old word and ``fakeregfile_128x64``'s has the wrong ports. The project's
 own models stand in ``rtl/macros/``.
 
+From release 1.2 each RAM clock is gated by the RAM's own enable inside its
+wrapper: a pixel RAM's clock by its chip enable, and a park RAM's read and
+write clocks by its read and write enables. A RAM does nothing on an edge
+with its enable low, so the gate changes no value. ``test_mode`` opens
+these gates as it opens every other clock gate.
+
 2.1 Camera enable
 -----------------
 
@@ -407,6 +413,18 @@ pins, and an M8 and M9 mesh. The static IR-drop limit of 3% per rail is
 shared as 1% in the bank and 2% at the top, since the two drops add. The RAM
 power is taken as 5 mW for each 256 x 128 RAM and 3 mW for each 128 x 64
 RAM; both figures are estimates.
+
+The RAM timing and power views charge each clock edge at a RAM clock pin,
+about 2.85 mW a pin at 1.06 GHz, whether or not the RAM is enabled. The
+gates of section 2 leave a pixel RAM's clock running only in the cycles
+that read or write it and a park RAM's ports only while samples are parked
+or replayed (Power 02). That saving rests on the estimated views.
+
+Hold is repaired on global routes and again on the routed wires, up to the
+level's margin (10 ps in the bank, 5 ps at the top), and no further. The
+repair on placement estimates was dropped in release 1.2, because those
+estimates missed the routed hold slack at FF by up to 46 ps and left hold
+cells that routing showed no need for (Power 01).
 
 The park RAMs' supply pins are M4 bars across the RAM's width. The core's
 M5 straps, 5.376 um apart, would meet each bar once or twice, so the RAMs
