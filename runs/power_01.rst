@@ -27,7 +27,9 @@ RTL.
    ============  ==========================================  ===============================
 
 The bank of both layouts is the same routed bank, so its tables have one
-column. Release 1.2's changes are judged against the scratch layout and its
+column. The scratch top's outline was derived from its netlist's cells and
+came out one row pair taller than 1.1's (233.82 x 466.56 um), and its pin
+placer moved most pins; release 1.2 keeps 1.1's outline and pin table. Release 1.2's changes are judged against the scratch layout and its
 targets against the released one.
 
 For each layout the sign-off run gave the power check over the whole

@@ -152,3 +152,11 @@ top-place``, placed utilization 55.29%), against 1 in release 1.1, so its
 row in ``signoff/pending`` stays with the new figure; the global route
 after the tree leaves no gcell edge short of free tracks and the router
 ends with no violation.
+
+The pin table's own check was seen to fail: with the table cut to its
+first 295 pins, the pin stage stopped on ``port tile_fill_data[0] is not in
+the released pin table``. ``make power-breakdown-fault`` failed the bank's
+stream table cut in its middle, as it must. The pin stage's content stamp
+covers ``flow/top/pins.tcl`` and the settings but not
+``flow/top/released_pins.csv``, so a kept build folder would not redo the
+stage after a change of the table alone; a clean build is not affected.
