@@ -280,7 +280,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing hierarchy-clock hierarchy-clock-window-fault floorplan-check-routed cell-mix-routed \
                   scan-shift-routed reset-x-check-bank reset-x-check-top latency-check \
                   mutant-proofs equiv-bank-routed equiv-top-routed equiv-routed-fault \
-                  equiv-bank-release equiv-top-release equiv-release-fault
+                  equiv-bank-release equiv-top-release equiv-release-fault spare-tables spare-tables-fault
 
 .PHONY: signoff signoff-bank signoff-top
 signoff-bank: bank-route

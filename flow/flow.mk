@@ -24,8 +24,12 @@ ECO_BASE        := build/eco_base
 ECO_BASE_TOP    := $(ECO_BASE)/build/bev_gather/flow
 PATCH_DIR       := $(TOP_FLOW)/patch
 FLOW_STAGES   := 1_floorplan 2_pins 3_macros 4_grid 5_taps 6_scan_swap \
-                 7_global_place 8_scan_stitch 9_detail_place 10_cts 11_global_route \
+                 7_global_place 7_spares 8_scan_stitch 9_detail_place 10_cts 11_global_route \
                  12_detail_route 13_finish 14_eco
+
+# Spare cells go in after global placement. SPARES = 0 leaves them out, to
+# show their share of the clock tree and the power.
+SPARES        ?= 1
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one.
@@ -37,7 +41,7 @@ ROUTE_CORNERS := slow fast
 
 # $(1) level, $(2) build folder, $(3) netlist, $(4) SDC, $(5) extra inputs
 define flow_env
-FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(FLOW_HOOKS) \
+FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_NETLIST=$(3) FLOW_SDC=$(4) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SPARES=$(SPARES) \
 PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BANK_LEF=$(BANK_FLOW)/bev_bank.lef \
 FLOW_BANK_LIB=$(BANK_FLOW)/bev_bank.lib FLOW_BANK_SUMMARY=$(BANK_FLOW)/reports/placed_summary.txt
 endef
@@ -69,22 +73,23 @@ bev_gather_FLOW := $(TOP_FLOW)
 # not their dates, so that a build folder kept from an earlier checkout is
 # reused. A stamp is rewritten only when its hash moves. The databases
 # between stages go by date, since only the flow writes them.
-# $(1) build folder, $(2) stage, $(3) files
+# $(1) build folder, $(2) stage, $(3) files, $(4) further settings
 define stage_stamp
 $(1)/stamps/$(2).sha: FORCE
-	$$(call content_stamp,$$@,$(3),$(PNR_SETTINGS) threads $(PNR_THREADS) corners $(ROUTE_CORNERS))
+	$$(call content_stamp,$$@,$(3),$(PNR_SETTINGS) threads $(PNR_THREADS) corners $(ROUTE_CORNERS) $(4))
 endef
 
 # $(1) level, $(2) build folder
 define level_stamps
 $(call stage_stamp,$(2),1_floorplan,$($(1)_SDC) flow/common.tcl flow/$($(1)_DIR)/settings.tcl flow/$($(1)_DIR)/floorplan.tcl)
-$(call stage_stamp,$(2),2_pins,flow/$($(1)_DIR)/pins.tcl)
+$(call stage_stamp,$(2),2_pins,flow/$($(1)_DIR)/pins.tcl $(wildcard flow/$($(1)_DIR)/released_pins.csv))
 $(call stage_stamp,$(2),3_macros,flow/$($(1)_DIR)/macros.tcl)
 $(call stage_stamp,$(2),4_grid,flow/$($(1)_DIR)/grid.tcl)
 $(call stage_stamp,$(2),5_taps,flow/taps.tcl)
 $(call stage_stamp,$(2),6_scan_swap,flow/scan_swap.tcl)
 $(call stage_stamp,$(2),7_global_place,flow/global_place.tcl)
-$(call stage_stamp,$(2),8_scan_stitch,flow/scan_stitch.tcl)
+$(call stage_stamp,$(2),7_spares,flow/spares.tcl flow/spare_places.tcl flow/netlist_trace.tcl,spares $(SPARES))
+$(call stage_stamp,$(2),8_scan_stitch,flow/scan_stitch.tcl flow/netlist_trace.tcl)
 $(call stage_stamp,$(2),9_detail_place,flow/detail_place.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
 $(call stage_stamp,$(2),10_report,flow/report.tcl)
 $(call stage_stamp,$(2),10_cts,flow/clock_tree.tcl $(wildcard $(FLOW_HOOKS)/repair_setup.tcl) $(wildcard $(FLOW_HOOKS)/clock_estimates.tcl) $(wildcard flow/$($(1)_DIR)/repeaters.tcl))
@@ -120,7 +125,10 @@ $(2)/6_scan_swap.odb: $(2)/5_taps.odb $(2)/stamps/6_scan_swap.sha
 $(2)/7_global_place.odb: $(2)/6_scan_swap.odb $(2)/stamps/7_global_place.sha
 	$$(call run_stage,$(1),$(2),7_global_place,flow/global_place.tcl)
 
-$(2)/8_scan_stitch.odb: $(2)/7_global_place.odb $(2)/stamps/8_scan_stitch.sha
+$(2)/7_spares.odb: $(2)/7_global_place.odb $(2)/stamps/7_spares.sha
+	$$(call run_stage,$(1),$(2),7_spares,flow/spares.tcl)
+
+$(2)/8_scan_stitch.odb: $(2)/7_spares.odb $(2)/stamps/8_scan_stitch.sha
 	$$(call run_stage,$(1),$(2),8_scan_stitch,flow/scan_stitch.tcl)
 
 $(2)/9_detail_place.odb: $(2)/8_scan_stitch.odb $(2)/stamps/9_detail_place.sha
@@ -306,6 +314,42 @@ floorplan-check-fault:
 	  && grep -q "^MISS *pin sides" $(BANK_FLOW)/check_fault.log \
 	  || (echo "floorplan check failed the faulty bank for another cause"; exit 1)
 	@echo "floorplan check failed the faulty bank, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each level's table of spares and their reach, from its final database.
+# It fails on a spare resized, removed or loose, or on a logic cell more
+# than 25 um from a spare of any kind or from a spare flop of its clock.
+SPARE_OUT := build/spares
+
+# $(1) level, $(2) database, $(3) output folder, $(4) further settings
+spare_table = SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_OUT=$(3) $(4) \
+  $(PNR) -exit -threads 2 scripts/spare_table.tcl > $(3)/$(1).log 2>&1
+
+.PHONY: spare-tables spare-tables-fault
+spare-tables: $(BANK_FLOW)/14_eco.odb $(TOP_FLOW)/14_eco.odb
+	@mkdir -p $(SPARE_OUT)
+	@status=0; for level in bev_bank bev_gather; do \
+	  $(call spare_table,$$level,build/$$level/flow/14_eco.odb,$(SPARE_OUT)) || status=1; \
+	  grep -h "^MISS\|^spares" $(SPARE_OUT)/$$level.log || { tail -5 $(SPARE_OUT)/$$level.log; status=1; }; \
+	done; exit $$status
+
+# The fault run takes the bank's spare NAND3 gates out in memory. The table
+# must fail for the count and for their reach.
+SPARE_FAULT := $(SPARE_OUT)/fault
+
+spare-tables-fault: $(BANK_FLOW)/14_eco.odb
+	@mkdir -p $(SPARE_FAULT)
+	@if $(call spare_table,bev_bank,$<,$(SPARE_FAULT),SPARE_FAULT_KIND=nand3); then \
+	  echo "the spare table passed a bank without its spare NAND3 gates"; exit 1; \
+	fi
+	@grep -h "^spares: fail" $(SPARE_FAULT)/bev_bank.log
+	@grep -q "^MISS  [0-9]* spares were made and [0-9]* are left" $(SPARE_FAULT)/bev_bank.log \
+	  && grep -q "^MISS  .* from the nearest spare nand3$$" $(SPARE_FAULT)/bev_bank.log \
+	  || { echo "the spare table failed the bank for another cause"; exit 1; }
+	@echo "the spare table failed the bank without its spare NAND3 gates, as it must"
 
 layout-pictures: $(BANK_FLOW)/placed.def $(TOP_FLOW)/placed.def
 	FLOW_LEVEL=bev_bank PICTURE_DEF=$(BANK_FLOW)/placed.def PICTURE_PNG=$(BANK_FLOW)/placed.png \

@@ -3,71 +3,14 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 7_global_place
+source [file join [file dirname [info script]] netlist_trace.tcl]
+open_stage 7_spares
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Net tracing
 # ----------------------------------------------------------------------------
-
-proc net_driver {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Follows a clock net back through buffers, inverters and clock gates to
-# the port that drives it.
-proc clock_source {net} {
-  global clock_memo
-  set start [$net getName]
-  if {[info exists clock_memo($start)]} {
-    return $clock_memo($start)
-  }
-  set source ""
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    if {[string match *dbBTerm* $driver]} {
-      set source [$driver getName]
-      break
-    }
-    set inst [$driver getInst]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-      set net [$clock_pin getNet]
-    } else {
-      set inputs [input_pins $inst]
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  set clock_memo($start) $source
-  return $source
-}
 
 # Follows a data net back through buffers and inverters to a flop or an
 # input port.
@@ -333,6 +276,7 @@ proc port_net {name} {
 # buffers. The input of the buffer nearest the constant is moved to the
 # chain's last flop, and a tie cell left without loads is removed.
 proc drive_output {port_name net} {
+  forget_drivers
   set load_net [port_net $port_name]
   while {1} {
     set driver [net_driver $load_net]

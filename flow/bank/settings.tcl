@@ -72,6 +72,27 @@ set chain_limit         1000
 set asynchronous_inputs {}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A group stands in every 18 um tile that holds logic, so that each logic
+# cell lies within 20 um of one at insertion, 5 um inside the
+# specification's 25 um once legalized and routed. Groups come to 1.5% of
+# the level's standard-cell area, in LVT like most of its logic.
+set spare_tile            18.0
+set spare_reach           22.0
+set spare_share           1.5
+set spare_vt              L
+set spare_channel_masters {}
+set spare_channel_gap     0.0
+
+# Units by register name, and those of control logic, which get the denser
+# share of groups.
+set spare_units           {{^s1_fill} fill {^s1_} request {^s2_} request {^s3_} read
+                           {^s4_} blend {^ret_} return}
+set spare_control_units   {request}
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 

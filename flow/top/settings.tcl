@@ -107,6 +107,28 @@ set chain_limit         1000
 set asynchronous_inputs {core_rst_n ring_rst_n}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A group stands in every 18 um tile that holds logic, so that each logic
+# cell lies within 20 um of one at insertion, 5 um inside the
+# specification's 25 um once legalized and routed. Groups come to 1.5% of
+# the level's standard-cell area, in LVT like most of its logic. None goes
+# into a channel between two banks, which holds the banks' nets.
+set spare_tile            18.0
+set spare_reach           22.0
+set spare_share           1.5
+set spare_vt              L
+set spare_channel_masters {bev_bank}
+set spare_channel_gap     24.0
+
+# Units by the instance of the register's module, and those of control
+# logic, which get the denser share of groups.
+set spare_units           {{^(u_[a-z_]+(\[[0-9]+\])?)\.} = {.} top}
+set spare_control_units   {u_tile_dir u_fill u_park u_front u_xbar u_ring u_core_reset
+                           u_ring_reset top}
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,598 @@
+# ============================================================================
+# spares.tcl: spare gates and flops for metal-only changes
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] netlist_trace.tcl]
+open_stage 7_global_place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+
+if {[info exists ::env(FLOW_SPARES)] && !$::env(FLOW_SPARES)} {
+  puts "Spare cells: none, the spare step is off"
+  save_stage 7_spares
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Mix
+# ----------------------------------------------------------------------------
+
+# One group serves the usual small fixes: an inverted or added term, a
+# changed compare, a select, a changed reset value. Its tie-low cell ties
+# every input of the group, so that a metal change lifts one input alone.
+# The tie-high cell is the group's spare constant.
+set spare_mix {
+  inv    INVx1    1
+  buf    BUFx2    1
+  nand2  NAND2x1  1
+  nand3  NAND3x1  1
+  nor2   NOR2x1   1
+  nor3   NOR3x1   1
+  aoi21  AOI21x1  1
+  oai21  OAI21x1  1
+  aoi22  AOI22x1  1
+  oai22  OAI22x1  1
+  xor2   XOR2x1   1
+  xnor2  XNOR2x1  1
+  tiehi  TIEHIx1  1
+}
+
+# A group whose cells are mostly control logic takes a second inverter,
+# NAND and NOR, which most enable and select fixes need.
+set control_mix {
+  inv    INVx1    1
+  nand2  NAND2x1  1
+  nor2   NOR2x1   1
+}
+set tie_low_cell  TIELOx1
+set flop_cell     SDFHx1
+
+# Each spare keeps its cell's name as a property, so that the spare table
+# can show that no stage resized it.
+proc make_spare {cell name} {
+  global block
+  set inst [odb::dbInst_create $block [spare_master $cell] $name]
+  odb::dbStringProperty_create $inst spare_cell [[$inst getMaster] getName]
+  return $inst
+}
+
+proc spare_master {cell} {
+  global spare_vt db
+  set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
+  if {$master eq "NULL"} {
+    error "no master ${cell}_ASAP7_75t_$spare_vt"
+  }
+  return $master
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set group_area [master_area [spare_master $tie_low_cell]]
+foreach {kind cell count} $spare_mix {
+  set group_area [expr {$group_area + $count * [master_area [spare_master $cell]]}]
+}
+set flop_area [master_area [spare_master $flop_cell]]
+
+# ----------------------------------------------------------------------------
+# Places kept free
+# ----------------------------------------------------------------------------
+
+source [file join $flow_dir spare_places.tcl]
+
+# ----------------------------------------------------------------------------
+# Logic cells by tile
+# ----------------------------------------------------------------------------
+
+label_cells
+
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set tiles_x [expr {int(ceil(([um [$core xMax]] - $core_x) / $spare_tile))}]
+
+proc tile_of {x y} {
+  global core_x core_y spare_tile tiles_x
+  return [expr {int(($y - $core_y) / $spare_tile) * $tiles_x + int(($x - $core_x) / $spare_tile)}]
+}
+
+set cell_area 0.0
+set channel_cells 0
+set logic {}
+array set tile_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+  if {![is_logic $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [legal_place [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [um [expr {([$box yMin] + [$box yMax]) / 2}]]] x y
+  set name [$inst getName]
+  if {[in_channel $x $y]} {
+    incr channel_cells
+    continue
+  }
+  set cell [list $name $x $y [unit_of $name] [clocks_of $name]]
+  lappend logic $cell
+  lappend tile_cells([tile_of $x $y]) $cell
+}
+puts [format "Logic cells: %d in %d tiles of %.1f um, %d more in channels, standard-cell area %.1f um2" \
+  [llength $logic] [array size tile_cells] $spare_tile $channel_cells $cell_area]
+
+# ----------------------------------------------------------------------------
+# Group anchors
+# ----------------------------------------------------------------------------
+
+set anchors {}
+array set tile_anchors {}
+proc add_anchor {x y} {
+  global anchors tile_anchors
+  set tile [tile_of $x $y]
+  lappend tile_anchors($tile) [llength $anchors]
+  lappend anchors [list $x $y]
+}
+
+proc distance {x0 y0 x1 y1} {
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# Anchors of the tiles around a point, with their distance
+proc nearest_anchor {x y {wanted {}}} {
+  global tile_anchors anchors spare_tile core_x core_y tiles_x
+  set best -1
+  set best_distance 1e9
+  set column [expr {int(($x - $core_x) / $spare_tile)}]
+  set row [expr {int(($y - $core_y) / $spare_tile)}]
+  for {set dy -2} {$dy <= 2} {incr dy} {
+    for {set dx -2} {$dx <= 2} {incr dx} {
+      set c [expr {$column + $dx}]
+      if {$c < 0 || $c >= $tiles_x} {
+        continue
+      }
+      set tile [expr {($row + $dy) * $tiles_x + $c}]
+      if {![info exists tile_anchors($tile)]} {
+        continue
+      }
+      foreach index $tile_anchors($tile) {
+        if {$wanted ne "" && ![dict exists $wanted $index]} {
+          continue
+        }
+        lassign [lindex $anchors $index] ax ay
+        set d [distance $x $y $ax $ay]
+        if {$d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Groups cover the logic greedily: each goes where it brings the most
+# uncovered cells within reach, counted in bins of 2 um. A bin counts as
+# covered 2 um inside the reach, so that every cell in it is.
+set bin 2.0
+proc bin_of {value origin} {
+  global bin
+  return [expr {int(($value - $origin) / $bin)}]
+}
+array set uncovered {}
+array set bin_cells {}
+foreach cell $logic {
+  lassign $cell name x y
+  set key "[bin_of $x $core_x],[bin_of $y $core_y]"
+  incr uncovered($key)
+  lappend bin_cells($key) $cell
+}
+set bin_reach [expr {int(($spare_reach - $bin) / $bin)}]
+set offsets {}
+for {set dy -$bin_reach} {$dy <= $bin_reach} {incr dy} {
+  for {set dx -$bin_reach} {$dx <= $bin_reach} {incr dx} {
+    if {abs($dx) + abs($dy) <= $bin_reach} {
+      lappend offsets $dx $dy
+    }
+  }
+}
+
+# Candidates: the centre of every second bin each way that is free and
+# inside the core, so that a group may also stand between two rows of
+# cells, as in the columns between the RAMs.
+set candidates {}
+set columns [expr {int(([um [$core xMax]] - $core_x) / $bin)}]
+set rows_of_bins [expr {int(([um [$core yMax]] - $core_y) / $bin)}]
+for {set by 0} {$by < $rows_of_bins} {incr by 2} {
+  for {set bx 0} {$bx < $columns} {incr bx 2} {
+    set x [expr {$core_x + ($bx + 0.5) * $bin}]
+    set y [expr {$core_y + ($by + 0.5) * $bin}]
+    if {[inside_core $x $y] && ![kept_free $x $y] && [lindex [legal_place $x $y] 0] == $x &&
+        [lindex [legal_place $x $y] 1] == $y} {
+      lappend candidates [list $bx $by $x $y]
+    }
+  }
+}
+
+proc gain {bx by} {
+  global offsets uncovered
+  set total 0
+  foreach {dx dy} $offsets {
+    set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+    if {[info exists uncovered($key)]} {
+      incr total $uncovered($key)
+    }
+  }
+  return $total
+}
+
+set gains {}
+foreach candidate $candidates {
+  lappend gains [gain {*}[lrange $candidate 0 1]]
+}
+while {1} {
+  set best -1
+  set best_gain 0
+  set index 0
+  foreach value $gains {
+    if {$value > $best_gain} {
+      set best $index
+      set best_gain $value
+    }
+    incr index
+  }
+  if {$best < 0} {
+    break
+  }
+  lassign [lindex $candidates $best] cx cy x y
+  add_anchor $x $y
+  foreach {dx dy} $offsets {
+    unset -nocomplain uncovered([expr {$cx + $dx}],[expr {$cy + $dy}])
+  }
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate bx by
+    if {abs($bx - $cx) + abs($by - $cy) <= 2 * $bin_reach} {
+      lset gains $index [gain $bx $by]
+    }
+    incr index
+  }
+}
+
+# Groups whose cells the others cover too are dropped, the least useful
+# first.
+array set cover_count {}
+foreach anchor $anchors {
+  lassign $anchor x y
+  set cx [bin_of $x $core_x]
+  set cy [bin_of $y $core_y]
+  foreach {dx dy} $offsets {
+    set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+    if {[info exists bin_cells($key)]} {
+      incr cover_count($key)
+    }
+  }
+}
+set kept {}
+foreach anchor [lreverse $anchors] {
+  lassign $anchor x y
+  set cx [bin_of $x $core_x]
+  set cy [bin_of $y $core_y]
+  set needed 0
+  foreach {dx dy} $offsets {
+    set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+    if {[info exists bin_cells($key)] && $cover_count($key) < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $anchor
+    continue
+  }
+  foreach {dx dy} $offsets {
+    set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+    if {[info exists bin_cells($key)]} {
+      incr cover_count($key) -1
+    }
+  }
+}
+set anchors {}
+array unset tile_anchors
+foreach anchor [lreverse $kept] {
+  add_anchor {*}$anchor
+}
+set cover_groups [llength $anchors]
+
+# Then one on every cell still out of reach, such as cells in bins that no
+# free candidate reaches, on it or on the nearest free cell of its tile.
+set missed {}
+foreach cell $logic {
+  lassign $cell name x y
+  lassign [nearest_anchor $x $y] index d
+  if {$index >= 0 && $d <= $spare_reach} {
+    continue
+  }
+  if {![kept_free $x $y]} {
+    add_anchor $x $y
+    continue
+  }
+  set best ""
+  set best_distance 1e9
+  foreach other $tile_cells([tile_of $x $y]) {
+    lassign $other other_name ox oy
+    set od [distance $x $y $ox $oy]
+    if {$od < $best_distance && ![kept_free $ox $oy]} {
+      set best [list $ox $oy]
+      set best_distance $od
+    }
+  }
+  if {$best ne "" && $best_distance <= $spare_reach} {
+    add_anchor {*}$best
+  } else {
+    lappend missed $name
+    if {[llength $missed] <= 8} {
+      puts [format "Out of reach: %s at %.1f %.1f" $name $x $y]
+    }
+  }
+}
+set reach_groups [expr {[llength $anchors] - $cover_groups}]
+
+# Further groups up to the level's share of the standard-cell area, each to
+# the tile with the most weighted cells per group. Control units count
+# twice, since their fixes are the likely ones.
+set target [expr {int($spare_share / 100.0 * $cell_area / ($group_area + $flop_area))}]
+array set tile_weight {}
+foreach tile [array names tile_cells] {
+  set weight 0
+  foreach cell $tile_cells($tile) {
+    incr weight [expr {[lindex $cell 3] in $spare_control_units ? 2 : 1}]
+  }
+  set tile_weight($tile) $weight
+}
+while {[llength $anchors] < $target} {
+  set best_tile ""
+  set best_score 0
+  foreach tile [lsort -integer [array names tile_weight]] {
+    set groups [expr {[info exists tile_anchors($tile)] ? [llength $tile_anchors($tile)] : 0}]
+    set score [expr {$tile_weight($tile) / double($groups + 1)}]
+    if {$score > $best_score} {
+      set best_tile $tile
+      set best_score $score
+    }
+  }
+  if {$best_tile eq ""} {
+    break
+  }
+
+  # The free cell of the tile farthest from the tile's groups
+  set best ""
+  set best_distance -1
+  foreach cell $tile_cells($best_tile) {
+    lassign $cell name x y
+    if {[kept_free $x $y]} {
+      continue
+    }
+    set d 1e9
+    foreach index [expr {[info exists tile_anchors($best_tile)] ? $tile_anchors($best_tile) : {}}] {
+      lassign [lindex $anchors $index] ax ay
+      set d [expr {min($d, [distance $x $y $ax $ay])}]
+    }
+    if {$d > $best_distance} {
+      set best [list $x $y]
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    unset tile_weight($best_tile)
+    continue
+  }
+  add_anchor {*}$best
+}
+set share_groups [expr {[llength $anchors] - $cover_groups - $reach_groups}]
+
+# ----------------------------------------------------------------------------
+# Flops by clock
+# ----------------------------------------------------------------------------
+
+# A group takes a flop of each clock whose cells lie nearer to it than to
+# any other group, so that every cell reaches a spare flop of its own clock
+# as near as its nearest group.
+set clocks [dict keys $scan_chains]
+array set group_clocks {}
+array set group_cells {}
+array set group_control {}
+foreach cell $logic {
+  lassign $cell name x y unit its_clocks
+  lassign [nearest_anchor $x $y] index d
+  if {$index < 0} {
+    continue
+  }
+  incr group_cells($index)
+  if {$unit in $spare_control_units} {
+    incr group_control($index)
+  }
+  foreach clock $its_clocks {
+    if {$clock in $clocks} {
+      dict set group_clocks($index) $clock 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+proc signal_pins {master direction} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [um [lindex [$row getOrigin] 1]] [$row getOrient]]
+}
+set rows [lsort -real -index 0 $rows]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+proc row_at {y} {
+  global rows
+  set best [lindex $rows 0]
+  foreach row $rows {
+    if {[lindex $row 0] <= $y} {
+      set best $row
+    }
+  }
+  return $best
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+if {$enable_net eq "NULL"} {
+  error "scan_en has no net"
+}
+
+# The group's cells are laid in three rows about the anchor; detailed
+# placement legalizes them with the rest.
+proc place_group {insts x y} {
+  global row_height site_width
+  set width 0.0
+  foreach inst $insts {
+    set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+  }
+  set row_width [expr {$width / 3.0}]
+  set row [row_at $y]
+  set position 0.0
+  set line -1
+  foreach inst $insts {
+    if {$position > $row_width && $line < 1} {
+      incr line
+      set position 0.0
+    }
+    lassign [row_at [expr {[lindex $row 0] + $line * $row_height + $row_height / 2}]] row_y orient
+    set left [snap [expr {$x - $row_width / 2 + $position}] $site_width]
+    $inst setOrient $orient
+    $inst setLocation [dbu $left] [dbu $row_y]
+    $inst setPlacementStatus PLACED
+    set position [expr {$position + [um [[$inst getMaster] getWidth]]}]
+  }
+}
+
+set created 0
+set flops 0
+set control_groups 0
+set spare_area 0.0
+array set clock_flops {}
+set report [open $build_dir/reports/spares.txt w]
+set index -1
+foreach anchor $anchors {
+  incr index
+  lassign $anchor x y
+  set group [format g%03d $index]
+  set prefix spare_$group
+  set insts {}
+
+  set tie [make_spare $tie_low_cell ${prefix}_tielo]
+  set low [odb::dbNet_create $block ${prefix}_low]
+  [$tie findITerm [lindex [signal_pins [$tie getMaster] OUTPUT] 0]] connect $low
+  $tie setDoNotTouch 1
+  lappend insts $tie
+
+  set mix $spare_mix
+  if {[info exists group_control($index)] && 2 * $group_control($index) > $group_cells($index)} {
+    lappend mix {*}$control_mix
+    incr control_groups
+  }
+  array unset copies
+  foreach {kind cell count} $mix {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set number [expr {[info exists copies($kind)] ? $copies($kind) : 0}]
+      incr copies($kind)
+      set inst [make_spare $cell ${prefix}_${kind}_$number]
+      foreach pin [signal_pins [$inst getMaster] INPUT] {
+        [$inst findITerm $pin] connect $low
+      }
+      $inst setDoNotTouch 1
+      lappend insts $inst
+    }
+  }
+
+  # Spare flops are scan flops of their clock's chains, with only D tied.
+  # They stay free of dont_touch, which would stop the tree builder.
+  foreach clock $clocks {
+    if {![info exists group_clocks($index)] || ![dict exists $group_clocks($index) $clock]} {
+      continue
+    }
+    set clock_net [[$block findBTerm $clock] getNet]
+    set flop [make_spare $flop_cell ${prefix}_flop_$clock]
+    [$flop findITerm D] connect $low
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm QN] connect [odb::dbNet_create $block ${prefix}_flop_${clock}_qn]
+    lappend insts $flop
+    incr flops
+    incr clock_flops($clock)
+  }
+
+  $low setDoNotTouch 1
+  place_group $insts $x $y
+  incr created [llength $insts]
+  foreach inst $insts {
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  }
+  puts $report [format "%s %8.3f %8.3f %d" $group $x $y [llength $insts]]
+}
+close $report
+global_connect
+check_supplies
+forget_drivers
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+puts [format "Spare groups: %d (%d to cover the logic, %d for cells out of reach, %d for the share)" \
+  [llength $anchors] $cover_groups $reach_groups $share_groups]
+puts [format "Spare cells: %d, flops %d, control groups %d, area %.1f um2, %.2f%% of %.1f um2" \
+  $created $flops $control_groups $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+foreach clock $clocks {
+  puts [format "Spare flops on %-9s %d" $clock [expr {[info exists clock_flops($clock)] ? $clock_flops($clock) : 0}]]
+}
+
+# Reach at insertion, by unit
+array set unit_reach {}
+foreach cell $logic {
+  lassign $cell name x y unit
+  lassign [nearest_anchor $x $y] index d
+  if {$index < 0} {
+    set d 1e9
+  }
+  if {![info exists unit_reach($unit)] || $d > [lindex $unit_reach($unit) 1]} {
+    set unit_reach($unit) [list $name $d]
+  }
+}
+foreach unit [lsort [array names unit_reach]] {
+  puts [format "Reach %-14s %6.1f um" $unit [lindex $unit_reach($unit) 1]]
+}
+if {[llength $missed] > 0} {
+  error "[llength $missed] logic cells have no free place for a group within $spare_reach um, such as [lindex $missed 0]"
+}
+
+set property [odb::dbIntProperty_find $block spare_cells]
+if {$property eq "NULL"} {
+  odb::dbIntProperty_create $block spare_cells $created
+} else {
+  $property setValue $created
+}
+
+save_stage 7_spares
