@@ -399,6 +399,47 @@ hierarchy-clock-window-fault:
 	@echo "the hierarchy clock report failed u_bank0 clocked 70 ps early, as it must"
 
 # ----------------------------------------------------------------------------
+# Coupling screen
+# ----------------------------------------------------------------------------
+
+# Each level's nets ranked by the coupled share of their extracted
+# capacitance, with routed length and layers from the DEF. It is a screen
+# and no crosstalk analysis, since it sees no timing window and no switching.
+# Another build's layouts are screened by naming their files, for example
+#   make coupling-screen COUPLING_BANK_SPEF=... COUPLING_RUN="Crosstalk 01"
+COUPLING_OUT       := build/coupling
+COUPLING_RUN       ?= this build
+COUPLING_BANK_SPEF ?= $(BANK_FLOW)/final.spef
+COUPLING_BANK_DEF  ?= $(BANK_FLOW)/final.def
+COUPLING_TOP_SPEF  ?= $(TOP_FLOW)/final.spef
+COUPLING_TOP_DEF   ?= $(TOP_FLOW)/final.def
+
+# $(1) level, $(2) SPEF, $(3) DEF, $(4) output folder
+coupling_screen = python3 scripts/coupling_screen.py --level $(1) --spef $(2) --def $(3) --out $(4) \
+  --run "$(COUPLING_RUN)"
+
+.PHONY: coupling-screen coupling-screen-fault
+coupling-screen: $(COUPLING_BANK_SPEF) $(COUPLING_BANK_DEF) $(COUPLING_TOP_SPEF) $(COUPLING_TOP_DEF)
+	$(call coupling_screen,bev_bank,$(COUPLING_BANK_SPEF),$(COUPLING_BANK_DEF),$(COUPLING_OUT))
+	$(call coupling_screen,bev_gather,$(COUPLING_TOP_SPEF),$(COUPLING_TOP_DEF),$(COUPLING_OUT))
+
+# The bank's SPEF cut off in its middle, before the resistances of a net,
+# must fail the screen for that net's missing *END.
+COUPLING_FAULT := $(COUPLING_OUT)/fault
+
+coupling-screen-fault: $(COUPLING_BANK_SPEF) $(COUPLING_BANK_DEF)
+	@mkdir -p $(COUPLING_FAULT)
+	@awk -v stop=$$(( $$(wc -l < $(COUPLING_BANK_SPEF)) / 2 )) 'NR > stop && /^\*RES/ {exit} {print}' \
+	  $(COUPLING_BANK_SPEF) > $(COUPLING_FAULT)/bev_bank.spef
+	@if message=$$($(call coupling_screen,bev_bank,$(COUPLING_FAULT)/bev_bank.spef,$(COUPLING_BANK_DEF),$(COUPLING_FAULT)) 2>&1); then \
+	  echo "the coupling screen passed a SPEF cut off in its middle"; exit 1; \
+	else \
+	  echo "$$message" | tail -1; \
+	  case "$$message" in *"before its *END"*) ;; *) echo "it failed for another cause"; exit 1 ;; esac; \
+	fi
+	@echo "the coupling screen failed the cut SPEF, as it must"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
