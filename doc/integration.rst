@@ -284,7 +284,50 @@ the top is laid out from its netlist, within release 1.1's outline and on
 its pin table (``flow/top/released_pins.csv``), so that the abstract that
 chip integration holds stays the same.
 
-13. Not checked
+13. Crosstalk
+=============
+
+Crosstalk is neither repaired nor analyzed by the layout flow or by
+sign-off. From release 1.2 the router's crosstalk cures are off, because no
+limit of the specification or of sign-off asks for them, and no timing of
+the flow or of sign-off includes the delay or noise that coupling causes.
+Each level's SPEF (section 10) keeps every coupling capacitance between two
+nets.
+
+``make coupling-screen`` ranks each level's nets by the share of their
+extracted capacitance that couples to other nets, with the largest single
+neighbour and the routed layers. It is a screen and no analysis, since it
+sees no timing window and no switching and gives no noise or delay. Nets
+with less than 1 fF of wire are not ranked. The following table gives the
+screen of the release 1.2 layouts (Crosstalk 01).
+
+.. table:: Coupled share of release 1.2's nets (Crosstalk 01)
+
+   ==============  ======  ========  ========  ==================================
+   Level           Ranked  Over 0.5  Over 0.7  Most coupled
+   ==============  ======  ========  ========  ==================================
+   ``bev_bank``    3,115   558       67        ``fill_data`` inputs to their hold
+                                               buffers, on M5, up to 0.79
+   ``bev_gather``  20,187  2,595     657       wires of ``u_bank0`` and
+                                               ``u_bank1`` on M7 over the banks,
+                                               up to 0.87
+   ==============  ======  ========  ========  ==================================
+
+Two clock nets of the top, which feed ``u_bank1``'s ``core_clk`` and
+``u_bank0``'s clock repeater, run about 140 um on M7 with a third of their
+capacitance coupled to one request wire of ``u_bank1``.
+
+Chip integration must close crosstalk. It must run a crosstalk-aware
+static timing analysis and a noise analysis on the full chip's parasitics,
+with the macro's and the banks' SPEF read with their coupling capacitances
+kept, at the chip's own timing windows, setup at SS and hold at FF. The
+top's M7 wires over a bank also couple to the bank's M6 wires below them,
+which neither level's SPEF holds, so the macro must be extracted flat with
+its banks or that coupling added. The hold paths from ``cell_in_data`` at
+the top (+3.7 ps at sign-off) and from ``fill_data`` in the bank (+3.6 ps)
+have the least in hand.
+
+14. Not checked
 ===============
 
 The following items were not checked, or were checked only in part.
