@@ -53,10 +53,23 @@ if {[file exists $level_repeaters]} {
   place_clock_repeater
 }
 
+# A dont_touch sink stops the tree builder, so the spare flops are free
+# while it runs and kept from repair again after it.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 run_hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_slew $clock_slew -max_skew $clock_skew
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # Each RAM clock pin joins the leaf net whose driver lies nearest to it.
 proc leaf_nets {} {

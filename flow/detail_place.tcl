@@ -39,12 +39,32 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "Port buffers kept from repair: $port_buffers"
 
+# Repair leaves the spare flops as they are, like the spare gates. The
+# flops lose dont_touch only while the tree is built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 run_hook repair_design
 repair_design
 run_hook repair_setup
 repair_timing -setup
 
 detailed_placement
+
+# Spares stay where the first legalization puts them. Improvement would
+# pull each toward its tie cell or its chain neighbours, out of reach of
+# the logic that it serves.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "Spare cells held in place: $spares"
 improve_placement
 check_placement -verbose
 

@@ -68,6 +68,7 @@ BANK_UNITS = [
 REPAIR = ("clock tree and repair buffers", "#b8b8b8",
           r"(clkbuf_|hold\d|load_slew\d|rebuffer\d|max_length\d|wire\d|input\d|output\d|eco_hold_|split\d)")
 REPEATER = ("repeaters", "#000000", r"(repeater_|strip_|clock_repeater_)")
+SPARE = ("spare cells", "#00d000", r"spare_")
 OTHER = ("other", "#ff00ff", None)
 
 # Fill, tap and decap cells belong to no unit and are left out.
@@ -271,6 +272,7 @@ def assign_units(masters, inputs, outputs, macros, units, kept_other):
     patterns = [(name, re.compile("^" + pattern)) for name, _, pattern in units]
     repair = re.compile("^" + REPAIR[2])
     repeater = re.compile("^" + REPEATER[2])
+    spare = re.compile("^" + SPARE[2])
     other = re.compile("^(" + "|".join(kept_other) + ")") if kept_other else None
 
     driver = {}
@@ -320,7 +322,9 @@ def assign_units(masters, inputs, outputs, macros, units, kept_other):
     for name, master in masters.items():
         if macros[master].block or PHYSICAL.match(master):
             continue
-        if repeater.match(name):
+        if spare.match(name):
+            labels[name] = SPARE[0]
+        elif repeater.match(name):
             labels[name] = REPEATER[0]
         elif repair.match(name):
             labels[name] = REPAIR[0]
@@ -560,7 +564,7 @@ def top_picture():
     labels = assign_units(masters, inputs, outputs, macros, TOP_UNITS,
                           [r"u_core_reset\.", r"u_ring_reset\.", r"bank_reset_n_q"])
     legend_rows = [(name, colour) for name, colour, _ in TOP_UNITS] + \
-                  [REPAIR[:2], REPEATER[:2], OTHER[:2]]
+                  [REPAIR[:2], REPEATER[:2], SPARE[:2], OTHER[:2]]
     counts, total = report_counts("bev_gather", labels, legend_rows,
                                   os.path.join(out_dir, f"{stem}_top_units.txt"))
 
@@ -658,7 +662,7 @@ def bank_picture():
     layout = read_def(os.path.join(bank_flow, "final.def"))
     masters, inputs, outputs = read_netlist(os.path.join(bank_flow, "final.v"), macros)
     labels = assign_units(masters, inputs, outputs, macros, BANK_UNITS, [])
-    legend_rows = [(name, colour) for name, colour, _ in BANK_UNITS] + [REPAIR[:2], OTHER[:2]]
+    legend_rows = [(name, colour) for name, colour, _ in BANK_UNITS] + [REPAIR[:2], SPARE[:2], OTHER[:2]]
     counts, total = report_counts("bev_bank", labels, legend_rows,
                                   os.path.join(out_dir, f"{stem}_bank_units.txt"))
 

@@ -528,7 +528,8 @@ foreach anchor $anchors {
   }
 
   # Spare flops are scan flops of their clock's chains, with only D tied.
-  # They stay free of dont_touch, which would stop the tree builder.
+  # The scan stitch rewires their scan input, so they take dont_touch only
+  # ahead of repair.
   foreach clock $clocks {
     if {![info exists group_clocks($index)] || ![dict exists $group_clocks($index) $clock]} {
       continue

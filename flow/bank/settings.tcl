@@ -75,12 +75,13 @@ set asynchronous_inputs {}
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# A group stands in every 18 um tile that holds logic, so that each logic
-# cell lies within 20 um of one at insertion, 5 um inside the
-# specification's 25 um once legalized and routed. Groups come to 1.5% of
-# the level's standard-cell area, in LVT like most of its logic.
+# Groups cover the logic so that each logic cell lies within 21 um of one
+# at insertion, 4 um inside the specification's 25 um, which legalizing
+# and repair eat into. They come to at least 1.5% of the level's
+# standard-cell area, in LVT like most of its logic. Tiles of 18 um index
+# them and weigh the share by control logic.
 set spare_tile            18.0
-set spare_reach           22.0
+set spare_reach           21.0
 set spare_share           1.5
 set spare_vt              L
 set spare_channel_masters {}
