@@ -13,7 +13,7 @@ set core  [$block getCoreArea]
 if {[info exists ::env(FLOW_SPARES)] && !$::env(FLOW_SPARES)} {
   puts "Spare cells: none, the spare step is off"
   save_stage 7_spares
-  return
+  exit
 }
 
 # ----------------------------------------------------------------------------
