@@ -438,23 +438,78 @@ proc signal_pins {master direction} {
   return $pins
 }
 
-set rows {}
+# Row segments by height, and the sites that fixed cells, hard
+# blockages and spares already laid take in them
+set segments {}
 foreach row [$block getRows] {
-  lappend rows [list [um [lindex [$row getOrigin] 1]] [$row getOrient]]
+  set box [$row getBBox]
+  lappend segments [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
 }
-set rows [lsort -real -index 0 $rows]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set segments [lsort -integer -index 0 $segments]
+set row_ys [lsort -integer -unique [lmap segment $segments {lindex $segment 0}]]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 
-proc row_at {y} {
-  global rows
-  set best [lindex $rows 0]
-  foreach row $rows {
-    if {[lindex $row 0] <= $y} {
-      set best $row
+array set taken {}
+proc take {y x0 x1} {
+  global taken
+  lappend taken($y) [list $x0 $x1]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    take [$box yMin] [$box xMin] [$box xMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach y $row_ys {
+    if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
+      take $y [$box xMin] [$box xMax]
     }
   }
-  return $best
+}
+
+# The first free place at or right of x in the row at y, within one
+# segment, or -1
+proc free_place {y x width} {
+  global segments taken
+  foreach segment $segments {
+    lassign $segment sy sx0 sx1
+    if {$sy != $y || $x + $width > $sx1} {
+      continue
+    }
+    set left [expr {max($x, $sx0)}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span [expr {[info exists taken($y)] ? $taken($y) : {}}] {
+        lassign $span t0 t1
+        if {$left < $t1 && $left + $width > $t0} {
+          set left $t1
+          set moved 1
+        }
+      }
+    }
+    if {$left + $width <= $sx1} {
+      return $left
+    }
+  }
+  return -1
+}
+
+proc orient_at {y} {
+  global segments
+  foreach segment $segments {
+    if {[lindex $segment 0] == $y} {
+      return [lindex $segment 3]
+    }
+  }
+  return R0
 }
 
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -462,29 +517,49 @@ if {$enable_net eq "NULL"} {
   error "scan_en has no net"
 }
 
-# The group's cells are laid in three rows about the anchor; detailed
-# placement legalizes them with the rest.
+# The group's cells are laid on free sites of three rows about the
+# anchor and fixed there, so that the placement that follows makes room
+# for them rather than the legalizer shoving logic aside.
 proc place_group {insts x y} {
-  global row_height site_width
-  set width 0.0
+  global row_ys row_height site_width
+  set width 0
   foreach inst $insts {
-    set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
+    incr width [[$inst getMaster] getWidth]
   }
-  set row_width [expr {$width / 3.0}]
-  set row [row_at $y]
-  set position 0.0
-  set line -1
+  set row_width [expr {$width / 3}]
+  set anchor_row [lsearch -sorted -integer -bisect $row_ys [dbu $y]]
+  set order {0 -1 1 -2 2 -3 3 -4 4}
+  set line 0
+  set position 0
   foreach inst $insts {
-    if {$position > $row_width && $line < 1} {
+    set cell_width [[$inst getMaster] getWidth]
+    if {$position > $row_width && $line < 2} {
       incr line
-      set position 0.0
+      set position 0
     }
-    lassign [row_at [expr {[lindex $row 0] + $line * $row_height + $row_height / 2}]] row_y orient
-    set left [snap [expr {$x - $row_width / 2 + $position}] $site_width]
-    $inst setOrient $orient
-    $inst setLocation [dbu $left] [dbu $row_y]
-    $inst setPlacementStatus PLACED
-    set position [expr {$position + [um [[$inst getMaster] getWidth]]}]
+    set placed 0
+    foreach step [lrange $order $line end] {
+      set index [expr {$anchor_row + $step}]
+      if {$index < 0 || $index >= [llength $row_ys]} {
+        continue
+      }
+      set row_y [lindex $row_ys $index]
+      set start [expr {int(([dbu $x] - $row_width / 2 + $position) / $site_width) * $site_width}]
+      set left [free_place $row_y $start $cell_width]
+      if {$left < 0 || $left - $start > 4 * $row_width} {
+        continue
+      }
+      $inst setOrient [orient_at $row_y]
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus FIRM
+      take $row_y $left [expr {$left + $cell_width}]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "no free site near [format %.2f,%.2f $x $y] for [$inst getName]"
+    }
+    set position [expr {$position + $cell_width}]
   }
 }
 
@@ -556,6 +631,28 @@ foreach anchor $anchors {
 close $report
 global_connect
 check_supplies
+forget_drivers
+
+# ----------------------------------------------------------------------------
+# Placement about the spares
+# ----------------------------------------------------------------------------
+
+# The flops are kept from the placer's sizing while it runs, and left free
+# for the scan stitch after it.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+set_routing_layers -signal [join $signal_layers -]
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
+check_supplies
+check_endpoints 1
 forget_drivers
 
 # ----------------------------------------------------------------------------
