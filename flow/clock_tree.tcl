@@ -63,7 +63,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The top's tree is built of BUFx12f alone. Where the tree builder gave the
+# branches behind the clock gates a level of buffers under each gate, it
+# made their leaves quick and built them of the smaller cells, a BUFx6f
+# with 13 registers on average, which took 861 buffers where 581 had done
+# (Clock tree 01).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {$level eq "bev_gather"} {
+  set clock_buffers {BUFx12f_ASAP7_75t_L}
+}
 run_hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_slew $clock_slew -max_skew $clock_skew
