@@ -49,6 +49,10 @@ for cell in merged.each_cell():
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
 
-merged.write(output)
+# The GDS is written without its creation and change dates, so that a
+# rebuild gives the same file and the checksum of a release repeats.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(output, save_options)
 print(f"{output}: {sum(1 for _ in merged.each_cell())} cells, {errors} errors")
 sys.exit(1 if errors else 0)
