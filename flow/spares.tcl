@@ -84,6 +84,55 @@ set flop_area [master_area [spare_master $flop_cell]]
 
 source [file join $flow_dir spare_places.tcl]
 
+# Row segments by row, for the test whether a point lies on a row
+array set row_spans {}
+set first_row_y [um [[$block getCoreArea] yMin]]
+set row_pitch [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans([expr {round(([um [$box yMin]] - $first_row_y) / $row_pitch)}]) \
+    [list [um [$box xMin]] [um [$box xMax]]]
+}
+proc on_row {x y} {
+  global row_spans first_row_y row_pitch
+  set index [expr {int(($y - $first_row_y) / $row_pitch)}]
+  if {![info exists row_spans($index)]} {
+    return 0
+  }
+  foreach span $row_spans($index) {
+    lassign $span x0 x1
+    if {$x >= $x0 + 1.0 && $x <= $x1 - 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A point off every row, such as a cell that global placement left in a gap
+# between two RAMs, is counted at the nearest point of a row within 16 um.
+proc nearest_row_point {x y} {
+  global row_spans first_row_y row_pitch
+  set index [expr {int(($y - $first_row_y) / $row_pitch)}]
+  set best [list $x $y]
+  set best_distance 1e9
+  for {set step -60} {$step <= 60} {incr step} {
+    if {![info exists row_spans([expr {$index + $step}])]} {
+      continue
+    }
+    set row_y [expr {$first_row_y + ($index + $step + 0.5) * $row_pitch}]
+    foreach span $row_spans([expr {$index + $step}]) {
+      lassign $span x0 x1
+      set px [expr {min(max($x, $x0), $x1)}]
+      set d [expr {abs($px - $x) + abs($row_y - $y)}]
+      if {$d < $best_distance} {
+        set best [list $px $row_y]
+        set best_distance $d
+      }
+    }
+  }
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Logic cells by tile
 # ----------------------------------------------------------------------------
@@ -114,6 +163,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lassign [legal_place [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
                        [um [expr {([$box yMin] + [$box yMax]) / 2}]]] x y
+  if {![on_row $x $y]} {
+    lassign [nearest_row_point $x $y] x y
+  }
   set name [$inst getName]
   if {[in_channel $x $y]} {
     incr channel_cells
@@ -177,9 +229,9 @@ proc nearest_anchor {x y {wanted {}}} {
 }
 
 # Groups cover the logic greedily: each goes where it brings the most
-# uncovered cells within reach, counted in bins of 2 um. A bin counts as
-# covered 2 um inside the reach, so that every cell in it is.
-set bin 2.0
+# uncovered cells within reach, counted in bins of the level's size. A bin
+# counts as covered one bin inside the reach, so that every cell in it is.
+set bin $spare_bin
 proc bin_of {value origin} {
   global bin
   return [expr {int(($value - $origin) / $bin)}]
@@ -202,9 +254,9 @@ for {set dy -$bin_reach} {$dy <= $bin_reach} {incr dy} {
   }
 }
 
-# Candidates: the centre of every second bin each way that is free and
-# inside the core, so that a group may also stand between two rows of
-# cells, as in the columns between the RAMs.
+# Candidates: the centre of every second bin each way that is free, inside
+# the core and on a row, so that a group may also stand between two rows
+# of cells, as in the columns between the RAMs.
 set candidates {}
 set columns [expr {int(([um [$core xMax]] - $core_x) / $bin)}]
 set rows_of_bins [expr {int(([um [$core yMax]] - $core_y) / $bin)}]
@@ -212,7 +264,7 @@ for {set by 0} {$by < $rows_of_bins} {incr by 2} {
   for {set bx 0} {$bx < $columns} {incr bx 2} {
     set x [expr {$core_x + ($bx + 0.5) * $bin}]
     set y [expr {$core_y + ($by + 0.5) * $bin}]
-    if {[inside_core $x $y] && ![kept_free $x $y] && [lindex [legal_place $x $y] 0] == $x &&
+    if {[inside_core $x $y] && ![kept_free $x $y] && [on_row $x $y] && [lindex [legal_place $x $y] 0] == $x &&
         [lindex [legal_place $x $y] 1] == $y} {
       lappend candidates [list $bx $by $x $y]
     }
@@ -318,7 +370,7 @@ foreach cell $logic {
   if {$index >= 0 && $d <= $spare_reach} {
     continue
   }
-  if {![kept_free $x $y]} {
+  if {![kept_free $x $y] && [on_row $x $y]} {
     add_anchor $x $y
     continue
   }
@@ -327,7 +379,7 @@ foreach cell $logic {
   foreach other $tile_cells([tile_of $x $y]) {
     lassign $other other_name ox oy
     set od [distance $x $y $ox $oy]
-    if {$od < $best_distance && ![kept_free $ox $oy]} {
+    if {$od < $best_distance && ![kept_free $ox $oy] && [on_row $ox $oy]} {
       set best [list $ox $oy]
       set best_distance $od
     }
@@ -375,7 +427,7 @@ while {[llength $anchors] < $target} {
   set best_distance -1
   foreach cell $tile_cells($best_tile) {
     lassign $cell name x y
-    if {[kept_free $x $y]} {
+    if {[kept_free $x $y] || ![on_row $x $y]} {
       continue
     }
     set d 1e9
@@ -474,6 +526,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The first site at or right of x of a segment that starts at origin
+proc on_sites {x origin} {
+  global site_width
+  return [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+}
+
 # The first free place at or right of x in the row at y, within one
 # segment, or -1
 proc free_place {y x width} {
@@ -483,14 +541,14 @@ proc free_place {y x width} {
     if {$sy != $y || $x + $width > $sx1} {
       continue
     }
-    set left [expr {max($x, $sx0)}]
+    set left [on_sites [expr {max($x, $sx0)}] $sx0]
     set moved 1
     while {$moved} {
       set moved 0
       foreach span [expr {[info exists taken($y)] ? $taken($y) : {}}] {
         lassign $span t0 t1
         if {$left < $t1 && $left + $width > $t0} {
-          set left $t1
+          set left [on_sites $t1 $sx0]
           set moved 1
         }
       }

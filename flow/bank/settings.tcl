@@ -83,6 +83,11 @@ set asynchronous_inputs {}
 set spare_tile            18.0
 set spare_reach           21.0
 set spare_share           1.5
+
+# Cover is counted in bins of 1 um: bins of 2 um, 1 um coarser each way,
+# cost the bank five groups more.
+set spare_bin             1.0
+
 set spare_vt              L
 set spare_channel_masters {}
 set spare_channel_gap     0.0

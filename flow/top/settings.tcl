@@ -119,6 +119,12 @@ set asynchronous_inputs {core_rst_n ring_rst_n}
 set spare_tile            18.0
 set spare_reach           21.0
 set spare_share           1.5
+
+# Cover is counted in bins of 2 um. The top's share, not its cover, sets
+# its count of groups, and bins of 1 um take the spare step over ten
+# minutes.
+set spare_bin             2.0
+
 set spare_vt              L
 set spare_channel_masters {bev_bank}
 set spare_channel_gap     24.0
