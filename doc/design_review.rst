@@ -16,7 +16,9 @@ review. Rows S1 to S5 come from a second reading of the plan. Rows R14 to
 R18 come from the review of the work orders after release 1.0, and rows R14
 to R17 concern the camera enable of release 1.1. Rows R19 to R23 come from
 the review of the work order of release 1.2, which takes back power and
-area with the function of 1.1. The column
+area with the function of 1.1. Rows R24 to R28 come from the review of the
+work order of release 1.3, which adds spare cells, and rows F1 to F3 from
+the review of release 1.2's result. The column
 "Covered by" names the testbench run (``+test=...``), the assertion or the
 flow run that shows the case. Section 3 gives the state of each cover.
 
@@ -123,6 +125,32 @@ The following table lists every finding with its fix.
    R23   The utilization targets are met from above,   serious   Area is stated as each level's standard-cell  Power 01 and Power 02 (area by
          so emptier rows in the same die would pass              area by group, outlines and pins stay, and    group), the floorplan check
          as recovered area                                       utilization stays at or above its target      (Release 04)
+   R24   Spare flops with tied scan pins fail the      serious   Spare flops are the scan flop, made before    Chain cover, chain length and scan
+         chain-cover check, or stop shift where a                the stitch, with scan enable on ``scan_en``,  shift through every chain on the
+         chain's enable is low                                   scan in and out on a chain of their clock,    release's layouts (Release 05)
+                                                                 and only D tied; chain lengths include them
+   R25   A core-clock spare flop cannot serve the      serious   Spare flops for each clock, those near the    The spare and reach tables by unit
+         configuration ring without a crossing or                ring's logic on ``ring_clk``'s tree and       and clock (Release 05)
+         clock work                                              chains; reach is measured per clock
+   R26   No spare can lie within 25 um of the          serious   Reach is measured over each unit's logic      The reach table (Release 05)
+         repeater band's cells                                   cells; the channels' repeaters, taps and
+                                                                 fill are listed apart with their distance
+   R27   The clock tree's target was set on a tree     serious   The tree's cause and fix are judged with the  Clock tree 01 and the two runs of
+         without spares, whose share one layout                  spare step off against the 1.1 layout from    Release 05
+         cannot show                                             scratch, and the release's layout with
+                                                                 spares is given beside it
+   R28   A GDS checksum never repeats, since the       serious   The base of a metal-only change is fixed by   The rebuild of the release commit
+         merge writes its date                                   the checksums of the routed DEF, netlist and  against ``eco/release.sha256``
+                                                                 SPEF, and the GDS is written without dates    (Release 05)
+   F1    The top's clock tree grew from 581 to 861     serious   The top's tree is built of BUFx12f alone      Clock tree 01; the tree of Release
+         buffers in release 1.2, for a cause not                 (Clock tree 01)                               05 with and without spares
+         traced
+   F2    The top's pin stage is not redone when the    moderate  The stage's stamp takes                       An edit of the table seen to redo
+         released pin table alone changes                        ``flow/top/released_pins.csv``                the stage (Release 05)
+   F3    Crosstalk is neither repaired nor analyzed    serious   The integration notes and the README say so   Crosstalk 01
+         since release 1.2                                       and name what chip integration must run;
+                                                                 ``make coupling-screen`` ranks nets by
+                                                                 coupled share
 
    S1    A one-bit frame parity lets a tile from       serious   A cell of the other parity waits until its    ``frames`` (frame N, a short frame
          two frames ago hit as current                           parity's slots are unreferenced, then they    N+1, frame N+2 on frame N's tiles)

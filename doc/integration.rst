@@ -284,6 +284,53 @@ the top is laid out from its netlist, within release 1.1's outline and on
 its pin table (``flow/top/released_pins.csv``), so that the abstract that
 chip integration holds stays the same.
 
+12.1 Spare cells
+----------------
+
+From release 1.3 both levels carry spare cells, so that a logic fix found
+after the masks are made changes metal and via layers alone. The block
+specification, section 11, gives the mix and its reasons. The following
+table gives the spares of release 1.3.
+
+.. table:: Spare cells of release 1.3
+
+   ==============  ======  =====  ======================  ===========  ==========
+   Level           Groups  Cells  Flops                   Area         Share
+   ==============  ======  =====  ======================  ===========  ==========
+   ``bev_bank``    19      285    19 on ``core_clk``      36.8 um2     1.7%
+   ``bev_gather``  93      1,477  93 on ``core_clk``, 22  192.7 um2    1.5%
+                                  on ``ring_clk``
+   ==============  ======  =====  ======================  ===========  ==========
+
+Each group holds an inverter, a buffer, two- and three-input NAND and NOR,
+AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, a tie-high and a tie-low cell, and
+a scan flop of each clock whose logic lies nearest to it. Groups in control
+logic hold a second inverter, NAND2 and NOR2. The groups are spread over
+every unit's logic, so that each logic cell lies within 25 um of a spare of
+every kind and of a spare flop of its own clock, and none stands in a
+macro's halo or in a channel between banks. The bank's spares serve all
+four instances, since a bank fix is one change of the bank.
+
+Every spare input is tied to its group's tie-low cell and every output is
+open. A fix lifts the inputs that it needs off the tie net and joins them
+and the output to the logic by metal and vias, with the tie cell and the
+group's other spares left as they are. A spare flop is already clocked
+from its domain's tree and on a scan chain of its clock, with its scan
+enable on ``scan_en``, so a fix that adds a register joins only its D
+input and its output, and needs no clock work and no crossing. Spares are
+named ``spare_gNNN_KIND_N`` and ``spare_gNNN_flop_CLOCK``. ``make
+spare-tables`` writes each level's table of spares (instance, cell,
+location, group, unit region and whether it is free) and its reach table
+from the final database. The tables of release 1.3 are in ``runs/``, and
+they are the starting list of a metal-only change.
+
+A metal-only change starts from the release's routed views.
+``eco/release.sha256`` holds the checksums of both levels' routed DEF,
+netlist, SPEF and GDS, which a rebuild of the release commit gives again
+(``make route`` then ``make release-sums-check``). The sign-off command's
+``frozen`` check, with the base layers kept, shows that such a change
+moved no cell.
+
 13. Crosstalk
 =============
 

@@ -520,3 +520,98 @@ two banks of one or two slots, two cameras of two tiles, three frames,
 two-beat tiles, park regions of one entry, two epochs and one core reset.
 They leave out 128-beat tiles, 32-entry regions, the epoch's wrap, the
 accumulator, outside points and commits, which the testbench covers.
+
+11. Spare cells
+===============
+
+Both levels carry spare cells, so that a logic fix found after the masks
+are made changes metal and via layers alone. Each spare is tied off, kept
+by every stage of the flow and listed for the ECO flow. A bank fix is one
+change of the bank, so the bank's spares serve all four instances.
+
+11.1 Mix
+--------
+
+The fixes that this logic invites are an inverted or added term in an
+enable or a select, a changed compare, a register added on a control path,
+and a changed reset value. Spares come in groups that make each of them.
+Every group holds the cells of the following table, in LVT, which most of
+both levels' logic uses (SLVT is 4.5% of the top's cells and 11.9% of the
+bank's).
+
+.. table:: Cells of one spare group
+
+   ===============================  =====  ==============================================
+   Cell                             Count  Serves
+   ===============================  =====  ==============================================
+   ``INVx1``                        1      an inverted term
+   ``BUFx2``                        1      a delayed or buffered term
+   ``NAND2x1``, ``NAND3x1``         1, 1   an added term, with an inverter an AND
+   ``NOR2x1``, ``NOR3x1``           1, 1   an added term, with an inverter an OR
+   ``AOI21x1``, ``OAI21x1``         1, 1   a term gated into an enable
+   ``AOI22x1``                      1      a 2:1 select in its AOI form
+   ``OAI22x1``                      1      a compare of two bit pairs
+   ``XOR2x1``, ``XNOR2x1``          1, 1   a changed compare
+   ``TIEHIx1``                      1      a changed reset value or a constant 1
+   ``TIELOx1``                      1      ties every input of the group
+   ``SDFHx1``                       1      an added register, one for each clock (11.3)
+   ===============================  =====  ==============================================
+
+A group whose nearest logic cells are mostly control logic takes a second
+inverter, NAND2 and NOR2, since most enable and select fixes need them.
+Control logic is the top's cell front end, tile directory, fill control,
+park store, crossbar, configuration ring and resets, and the bank's request
+stage.
+
+11.2 Amount and places
+----------------------
+
+Groups are placed after the first global placement. They cover the logic
+greedily, so that every logic cell lies within 21 um of a group at
+insertion, and are then added up to 1.5% of the level's standard-cell
+area, each to the 18 um tile with the most logic per group, control logic
+counting twice. No group stands in a macro's halo or in a channel between
+two banks. Each group's cells are laid on free sites of three rows about
+its place and fixed there, and an incremental timing-driven placement makes
+room for them, so that legalizing does not shove the logic aside.
+
+The reach rule is measured on the routed layout: from every logic cell of
+each unit to the nearest spare of each kind, and to the nearest spare flop
+of the cell's own clock, at most 25 um (Manhattan). A cell belongs to the
+unit and clock of the registers that it feeds, or, if it feeds none, of
+those that drive it. The repeaters of the banks' nets in the channels
+between banks, with the taps and fill there, are listed apart, since a
+logic fix does not land on them.
+
+11.3 Flops and clocks
+---------------------
+
+A spare flop is the level's scan flop, made before the chains are stitched.
+Its scan enable is on ``scan_en``, its scan input and output are on a chain
+of its own clock like any register, and only D is tied. A group takes one
+flop of each clock whose cells lie nearer to it than to any other group, so
+the top's configuration ring has spare flops on ``ring_clk`` wherever its
+logic lies, and a fix in the ring needs no crossing. The flops hang on the
+clock root and join the tree as it is built. Chain lengths include them
+and stay at most 1,000 flops.
+
+11.4 Connection and names
+-------------------------
+
+Each spare input is tied to its group's tie-low cell, never straight to a
+rail, so that a metal change can lift one input alone. Outputs are open.
+Spare gates, their tie cells and tie nets are dont_touch from their
+creation. Spare flops are dont_touch from the first repair on, except while
+the tree is built, since the tree builder stops on a dont_touch sink. After
+the first legalization every spare is fixed in place. No repair, hold
+repair, resizing or tree step may resize, remove or use a spare, and each
+spare carries the name of its cell as a property, against which the spare
+table checks it.
+
+Every spare is named ``spare_gNNN_KIND_N`` (a flop ``spare_gNNN_flop_CLOCK``)
+under one prefix. ``make spare-tables`` writes, from each level's final
+database, the table of every spare (instance, cell, location, group, unit
+region and whether it is free) and the reach table by unit and clock. It
+fails on a spare that is resized, removed, not dont_touch, in a halo or a
+channel, or out of reach. The table of each release is the starting list
+of a metal-only change.
