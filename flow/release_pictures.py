@@ -68,7 +68,7 @@ BANK_UNITS = [
 REPAIR = ("clock tree and repair buffers", "#b8b8b8",
           r"(clkbuf_|hold\d|load_slew\d|rebuffer\d|max_length\d|wire\d|input\d|output\d|eco_hold_|split\d)")
 REPEATER = ("repeaters", "#000000", r"(repeater_|strip_|clock_repeater_)")
-SPARE = ("spare cells", "#00d000", r"spare_")
+SPARE = ("spare cells", "#ffff00", r"spare_")
 OTHER = ("other", "#ff00ff", None)
 
 # Fill, tap and decap cells belong to no unit and are left out.
