@@ -19,7 +19,7 @@ SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ASYNC")
 
 GROUPS = ["clock tree buffers", "clock gates", "registers", "hold buffers",
           "setup repair buffers", "slew and load buffers", "repeaters",
-          "port buffers", "combinational", "macros"]
+          "port buffers", "spare cells", "combinational", "macros"]
 
 
 def fail(message):
@@ -110,6 +110,8 @@ def group_of(name, cell):
         return "macros"
     if cell.startswith(PHYSICAL):
         return None
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock gates"
     if name.startswith(("clkbuf_", "clkload", "clock_repeater")):

@@ -8,7 +8,7 @@ import json
 import sys
 
 GROUPS = ["clock tree buffers", "clock gates", "registers", "hold buffers", "setup repair buffers",
-          "slew and load buffers", "repeaters", "port buffers", "combinational", "macros"]
+          "slew and load buffers", "repeaters", "port buffers", "spare cells", "combinational", "macros"]
 PARTS = [("power_mw", "total"), ("logic_power_mw", "logic"), ("ram_clock_pin_mw", "RAM Liberty part"),
          ("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
          ("combinational_power_mw", "combinational"), ("macro_power_mw", "macro"),
