@@ -53,7 +53,14 @@ if {[file exists $level_repeaters]} {
   place_clock_repeater
 }
 
+# The top's tree takes BUFx12f alone, and the bank keeps all four cells.
+# With the smaller cells on the list the builder gave the branches behind
+# the top's clock gates quick leaves of about 13 registers on a BUFx6f,
+# which took the tree from 581 to 861 buffers (Clock tree 01).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+if {$level eq "bev_gather"} {
+  set clock_buffers {BUFx12f_ASAP7_75t_L}
+}
 run_hook clock_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -max_slew $clock_slew -max_skew $clock_skew
