@@ -50,3 +50,4 @@ signoff_10_top,bev_gather,signoff,32.4,0,3.7,,0,13166.9,
 release_04_bank,bev_bank,release,28.1,0,3.6,,0,2062.4,
 release_04_top,bev_gather,release,32.4,0,3.7,,0,13166.9,
 top_place_11,bev_gather,placed,60.5,0,,3,,12820.4,55.29
+clock_tree_01,bev_gather,routed,30.1,0,5.0,,0,,
