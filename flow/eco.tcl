@@ -64,8 +64,17 @@ proc eco_resize {inst_name cell} {
   if {$inst eq "NULL"} {
     error "eco: no instance $inst_name"
   }
+  if {[string match spare_* $inst_name]} {
+    error "eco: $inst_name is a spare, which a resize may not take"
+  }
   set old [[$inst getMaster] getName]
+
+  # The level's own repeaters are dont_touch against repair, not against a
+  # listed change, so the mark is lifted for the swap and set again.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   replace_cell $inst_name $cell
+  $inst setDoNotTouch $kept
   touch_inst $inst
   incr ::change_count
   puts "eco: $inst_name from $old to $cell"
