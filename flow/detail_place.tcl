@@ -20,6 +20,22 @@ if {[file exists $level_repeaters]} {
 # reaches every scan flop, so it gets its buffer tree here.
 buffer_ports
 
+# buffer_ports leaves out the inputs that the constraints hold by case
+# analysis, so the scan enable and the test mode get their port buffer
+# here. Left on the port, the bank's scan enable drove 18 flops across the
+# bank and its pin took 26 fF, which broke the slew limit at u_bank1.
+foreach port_name {scan_en test_mode} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] < 2} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -load_pins [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] \
+    -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port_name}_port -net_name ${port_name}_port_net -location $location
+  puts "Port buffer of $port_name"
+}
+
 # Repair may remove a port buffer when it rebuffers the net behind it, and
 # then hangs logic straight on the port. The nets between ports and their
 # buffers are kept, so that the buffers stay, may still be resized, and
@@ -39,16 +55,27 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 puts "Port buffers kept from repair: $port_buffers"
 
-# Repair leaves the spare flops as they are, like the spare gates. The
-# flops lose dont_touch only while the tree is built.
+# Repair leaves the spare flops as they are, like the spare gates. While
+# the scan enable's tree is built, only their outputs are held, so that
+# repair cannot size a flop for its scan hop and the tree can still take
+# its enable pin: a dont_touch flop stays on the port's own net, which then
+# spans the level and took the bank's scan_en pin from 8.7 to 25.6 fF.
+# From then on the flops are dont_touch, and free only while the clock
+# tree is built.
+set spare_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+    [[$inst findITerm QN] getNet] setDoNotTouch 1
   }
 }
 
 run_hook repair_design
 repair_design
+foreach inst $spare_flops {
+  [[$inst findITerm QN] getNet] setDoNotTouch 0
+  $inst setDoNotTouch 1
+}
 run_hook repair_setup
 repair_timing -setup
 

@@ -570,9 +570,35 @@ proc orient_at {y} {
   return R0
 }
 
-set enable_net [[$block findBTerm scan_en] getNet]
-if {$enable_net eq "NULL"} {
-  error "scan_en has no net"
+# Each spare flop takes its scan enable from the net of the nearest scan
+# flop, a leaf of the enable's tree that global placement buffered. On the
+# port's own net the flops would stretch it across the level.
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      set box [$inst getBBox]
+      lappend enable_leaves [list [um [$box xMin]] [um [$box yMin]] $net]
+    }
+  }
+}
+if {[llength $enable_leaves] == 0} {
+  error "no scan flop has a scan enable"
+}
+proc enable_net_near {x y} {
+  global enable_leaves
+  set best ""
+  set best_distance 1e9
+  foreach leaf $enable_leaves {
+    lassign $leaf lx ly net
+    set d [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  return $best
 }
 
 # The group's cells are laid on free sites of three rows about the
@@ -670,7 +696,7 @@ foreach anchor $anchors {
     set clock_net [[$block findBTerm $clock] getNet]
     set flop [make_spare $flop_cell ${prefix}_flop_$clock]
     [$flop findITerm D] connect $low
-    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm SE] connect [enable_net_near $x $y]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm QN] connect [odb::dbNet_create $block ${prefix}_flop_${clock}_qn]
     lappend insts $flop
@@ -695,20 +721,11 @@ forget_drivers
 # Placement about the spares
 # ----------------------------------------------------------------------------
 
-# The flops are kept from the placer's sizing while it runs, and left free
-# for the scan stitch after it.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend spare_flops $inst
-  }
-}
+# The placement goes on from the present places without timing, since
+# its timing mode buffers and sizes again, and rebuilt the scan enable's
+# tree with the spares on the port's own net.
 set_routing_layers -signal [join $signal_layers -]
-global_placement -incremental -timing_driven -routability_driven -density $place_density
-foreach inst $spare_flops {
-  $inst setDoNotTouch 0
-}
+global_placement -incremental -routability_driven -density $place_density
 check_supplies
 check_endpoints 1
 forget_drivers

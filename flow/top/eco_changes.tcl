@@ -14,18 +14,3 @@ eco_hold_buffer {u_ring.op_q[0]$_DFFE_PP_/D} BUFx2_ASAP7_75t_L eco_hold_7
 eco_hold_buffer {u_tile_dir.commit_tag[20]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_8
 eco_hold_buffer {u_tile_dir.match_tag[17]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_9
 eco_hold_buffer {u_xbar.lane_request_q[1]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_10
-eco_resize strip_u_bank1_7018641 BUFx16f_ASAP7_75t_L
-eco_hold_buffer {u_accum.outside_context_q[0]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_11
-eco_hold_buffer {u_accum.stage_a_sum_q[77]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_12
-eco_hold_buffer {u_lane[0].u_proj.out_sample[42]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_13
-eco_hold_buffer {u_lane[0].u_proj.p1_high[4][23]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_14
-eco_hold_buffer {u_lane[0].u_proj.u_recip.g_step[6].exponent_q[3]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_15
-eco_hold_buffer {u_lane[1].u_proj.p1_low[7][19]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_16
-eco_hold_buffer {u_lane[1].u_proj.p3_a[1][16]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_17
-eco_hold_buffer {u_lane[1].u_proj.p3_a[1][1]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_18
-eco_hold_buffer {u_lane[1].u_proj.u_recip.g_step[4].payload_q[46]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_19
-eco_hold_buffer {u_ring.gen_shadow_camera[1].gen_entry[2].u_matrix.q[1]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_20
-eco_hold_buffer {u_ring.gen_shadow_camera[1].gen_entry[5].u_matrix.q[2]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_21
-eco_hold_buffer {u_ring.gen_shadow_camera[2].gen_entry[8].u_matrix.q[5]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_22
-eco_hold_buffer {u_ring.gen_shadow_camera[4].gen_entry[1].u_matrix.q[7]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_23
-eco_hold_buffer {u_ring.u_origin_x.q[12]$_DFF_P_/D} BUFx2_ASAP7_75t_L eco_hold_24
