@@ -14,3 +14,19 @@ eco_hold_buffer {u_ring.op_q[0]$_DFFE_PP_/D} BUFx2_ASAP7_75t_L eco_hold_7
 eco_hold_buffer {u_tile_dir.commit_tag[20]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_8
 eco_hold_buffer {u_tile_dir.match_tag[17]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_9
 eco_hold_buffer {u_xbar.lane_request_q[1]$_DFFE_PP_/SI} BUFx2_ASAP7_75t_L eco_hold_10
+eco_resize strip_u_bank0_2616726 BUFx16f_ASAP7_75t_L
+eco_hold_buffer {u_accum.gen_sum[3].sums[256]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_11
+eco_hold_buffer {u_lane[0].u_proj.p2_product[2][21]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_12
+eco_hold_buffer {u_lane[0].u_proj.u_recip.g_step[2].quotient_q[4]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_13
+eco_hold_buffer {u_lane[0].u_proj.u_recip.g_step[3].payload_q[39]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_14
+eco_hold_buffer {u_lane[1].u_proj.p0_coord[1][5]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_15
+eco_hold_buffer {u_lane[1].u_proj.p3_a[0][0]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_16
+eco_hold_buffer {u_lane[1].u_proj.u_recip.payload[0][10]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_17
+eco_hold_buffer {u_ring.gen_active_camera[0].u_camera.q[54]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_18
+eco_hold_buffer {u_ring.gen_active_camera[1].u_camera.q[166]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_19
+eco_hold_buffer {u_ring.gen_active_camera[2].u_camera.q[69]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_20
+eco_hold_buffer {u_ring.gen_shadow_camera[0].gen_entry[6].u_matrix.q[3]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_21
+eco_hold_buffer {u_ring.gen_shadow_camera[2].gen_entry[3].u_matrix.q[1]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_22
+eco_hold_buffer {u_ring.gen_shadow_camera[3].gen_entry[5].u_matrix.q[2]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_23
+eco_hold_buffer {u_ring.gen_shadow_camera[4].gen_entry[10].u_matrix.q[15]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_24
+eco_hold_buffer {u_ring.gen_shadow_camera[4].gen_entry[4].u_matrix.q[4]$_DFF_P_/SI} BUFx2_ASAP7_75t_L eco_hold_25
