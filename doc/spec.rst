@@ -441,7 +441,9 @@ bank has 4 chains of about 400 flops. The top's own logic has about 14,300
 flops, so it has 14 chains on ``core_clk`` and 2 on ``ring_clk``, which the
 scan ports of the RTL already carry. Each bank's chains reach their own top-level scan ports.
 ``scan_en`` and ``test_mode`` are never registered, and ``scan_en`` reaches
-the scan flops through a buffer tree.
+the scan flops through a buffer tree. From release 1.3 both have a port
+buffer of their own at each level, so that the bank's ``scan_en`` pin
+takes under 1 fF (25.6 fF without it in a trial of 1.3, 8.7 fF in 1.2).
 
 9. Verification
 ===============
@@ -572,8 +574,10 @@ insertion, and are then added up to 1.5% of the level's standard-cell
 area, each to the 18 um tile with the most logic per group, control logic
 counting twice. No group stands in a macro's halo or in a channel between
 two banks. Each group's cells are laid on free sites of three rows about
-its place and fixed there, and an incremental timing-driven placement makes
-room for them, so that legalizing does not shove the logic aside.
+its place and fixed there, and an incremental placement makes room for
+them, so that legalizing does not shove the logic aside. That placement
+runs without its timing mode, which buffers and sizes again and rebuilt
+the scan enable's tree.
 
 The reach rule is measured on the routed layout: from every logic cell of
 each unit to the nearest spare of each kind, and to the nearest spare flop
@@ -587,8 +591,9 @@ logic fix does not land on them.
 ---------------------
 
 A spare flop is the level's scan flop, made before the chains are stitched.
-Its scan enable is on ``scan_en``, its scan input and output are on a chain
-of its own clock like any register, and only D is tied. A group takes one
+Its scan enable is on ``scan_en``, taken from the enable tree's leaf at the
+nearest scan flop, its scan input and output are on a chain of its own
+clock like any register, and only D is tied. A group takes one
 flop of each clock whose cells lie nearer to it than to any other group, so
 the top's configuration ring has spare flops on ``ring_clk`` wherever its
 logic lies, and a fix in the ring needs no crossing. The flops hang on the
@@ -601,8 +606,11 @@ and stay at most 1,000 flops.
 Each spare input is tied to its group's tie-low cell, never straight to a
 rail, so that a metal change can lift one input alone. Outputs are open.
 Spare gates, their tie cells and tie nets are dont_touch from their
-creation. Spare flops are dont_touch from the first repair on, except while
-the tree is built, since the tree builder stops on a dont_touch sink. After
+creation. Spare flops are dont_touch from the first repair of the
+placement on, except while the clock tree is built, since the tree builder
+stops on a dont_touch sink. While that repair builds the scan enable's
+tree, only the flops' outputs are held, so that the tree can take their
+enable pins. After
 the first legalization every spare is fixed in place. No repair, hold
 repair, resizing or tree step may resize, remove or use a spare, and each
 spare carries the name of its cell as a property, against which the spare

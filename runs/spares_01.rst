@@ -43,7 +43,14 @@ given with the spares left out, beside release 1.2's 2,062.4 um2.
    5      as 4, groups only on rows            24      2,084.6 (+1.1%)     27.2 ps   24.2         setup 44.5 ps, less spares
                                                                                                   12,875.5 um2 (-2.2%)
    6      as 5, cover counted in 1 um bins     19      2,097.9 (+1.7%)     30.7 ps   22.7         setup 20.4 ps, less spares
-          in the bank                                                                             12,950.2 um2 (-1.6%)
+          in the bank                                                                             12,950.2 um2 (-1.6%);
+                                                                                                  with the BUFx12f tree
+                                                                                                  setup 44.5 ps, Signoff 11
+   7      as 6, incremental placement without  19      2,056.3 (-0.3%)     26.9 ps   24.4         not run (second build)
+          timing, spare enables from the
+          nearest leaf of the enable tree
+   8      as 7, port buffers for ``scan_en``   19      2,061.2 (-0.1%)     18.8 ps   23.8         Signoff 12, Release 05
+          and ``test_mode``
    =====  ===================================  ======  ==================  ========  ===========  ==========================
 
 Trial 1 failed the spare table in both levels. Detailed placement's
@@ -70,15 +77,42 @@ the spares on free sites before an incremental placement (trial 4)
 removed the legalizer's shoves, and its setup at the flow's report stays
 5 to 8 ps above release 1.2's, but it does not steady the hold buffers.
 
-Trial 6 is the release's spare step. In the bank 1 um bins cover the same
-logic with 19 groups instead of 24 (1.73% of the standard cells, against
-2.18%), and the top keeps 2 um bins, since its share and not its cover
-sets its count of groups, and 1 um bins took its spare step over ten
-minutes.
+In the bank 1 um bins cover the same logic with 19 groups instead of 24
+(1.73% of the standard cells, against 2.18%), and the top keeps 2 um
+bins, since its share and not its cover sets its count of groups, and
+1 um bins took its spare step over ten minutes.
 
-4. Not checked
+4. The bank's scan enable
+=========================
+
+Signoff 11 ran the record run on trial 6's flow. The bank passed, and the
+top failed the ``electrical`` check on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 736 s
+           fail slew/func/SS: 1 pins over; worst u_bank1/scan_en 0.3133 ns (at most 0.3062)
+
+The net from the strip repeater to ``u_bank1``'s ``scan_en`` was shorter
+than in release 1.2 (156 against 198 um, 2.1 against 3.0 kOhm), but the
+bank's ``scan_en`` pin took 25.6 fF where 1.2's took 8.7. ``buffer_ports``
+leaves out the inputs that the constraints hold by case analysis, and the
+placer's buffering had left the spare flops, then dont_touch, and some
+scan flops on the port's own net, which spanned the bank. ECO 03 first
+took the strip repeater one drive up, as the ECO plan proposes, which
+made the slew 320.5 ps, and then the buffer ahead of the repeater, which
+left it at 313.5 ps. The fix went to the bank (trials 7 and 8): the
+spare flops take their enable from the nearest leaf of the enable tree,
+are held only by their outputs while that tree is built, the incremental
+placement runs without its timing mode, which rebuilt the tree, and
+``scan_en`` and ``test_mode`` get a port buffer of their own. The bank's
+``scan_en`` pin then takes 0.67 fF.
+
+Trial 8 is the release's spare step.
+
+5. Not checked
 ==============
 
-The trials did not run sign-off. The bank's area in trial 6 is 1.7% over
-release 1.2's, above the 1% of the work order's floors, and no trial
-steadied the bank's hold buffers.
+The trials did not run sign-off, but for trial 6 (Signoff 11). Between
+trials the bank's hold buffers vary by up to 20%, and no trial steadied
+them; the release's figure stands in Release 05.
