@@ -38,6 +38,7 @@ proc miss {text} {
 if {[info exists ::env(SPARE_FAULT_KIND)]} {
   foreach inst [$block getInsts] {
     if {[regexp "^spare_g\[0-9\]+_$::env(SPARE_FAULT_KIND)_" [$inst getName]]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
