@@ -34,11 +34,17 @@ proc miss {text} {
 # ----------------------------------------------------------------------------
 
 # The fault run takes every spare of one kind out of the database in
-# memory, which the count and the reach must both catch.
+# memory, their dont_touch marks lifted first, which the count and the
+# reach must both catch.
 if {[info exists ::env(SPARE_FAULT_KIND)]} {
   foreach inst [$block getInsts] {
     if {[regexp "^spare_g\[0-9\]+_$::env(SPARE_FAULT_KIND)_" [$inst getName]]} {
       $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
       odb::dbInst_destroy $inst
     }
   }
