@@ -163,11 +163,12 @@ proc nearest {kind x y} {
   return $best
 }
 
-set gate_kinds {}
-foreach kind [lsort [array names kind_count]] {
-  if {![string match flop_* $kind]} {
-    lappend gate_kinds $kind
-  }
+# Reach is measured to every kind of the mix, so a kind that is missing
+# altogether is out of reach everywhere.
+source $flow_dir/spare_mix.tcl
+set gate_kinds {tielo}
+foreach {kind cell count} $spare_mix {
+  lappend gate_kinds $kind
 }
 set clocks [dict keys $scan_chains]
 
