@@ -180,5 +180,9 @@ that cover R14 are new in release 1.1 and pass on its RTL, and the covers of
 R15 to R17 are runs of the netlist change made for that release (ECO 02,
 Signoff 08, Release 03, Hand-off 04). The covers of R19 to R23 are the
 runs of release 1.2 (Power 01 and 02, Signoff 09 and 10, Release 04,
-Hand-off 05). The flow covers stand as the table says, and the top's trial
-global route still overflows.
+Hand-off 05). The covers of R24 to R28 and F1 to F3 are the runs of
+release 1.3 (Spares 01, Clock tree 01 and 02, Crosstalk 01, Signoff 12,
+Release 05, Hand-off 06). F1 is covered in part: the release's tree meets
+its target, but the same flow with the spare step off did not (Clock tree
+02). The flow covers stand as the table says, and the top's trial global
+route still overflows.

@@ -298,7 +298,7 @@ table gives the spares of release 1.3.
    Level           Groups  Cells  Flops                   Area         Share
    ==============  ======  =====  ======================  ===========  ==========
    ``bev_bank``    19      285    19 on ``core_clk``      36.8 um2     1.7%
-   ``bev_gather``  93      1,477  93 on ``core_clk``, 22  192.7 um2    1.5%
+   ``bev_gather``  94      1,493  94 on ``core_clk``, 20  194.2 um2    1.5%
                                   on ``ring_clk``
    ==============  ======  =====  ======================  ===========  ==========
 

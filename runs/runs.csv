@@ -51,3 +51,8 @@ release_04_bank,bev_bank,release,28.1,0,3.6,,0,2062.4,
 release_04_top,bev_gather,release,32.4,0,3.7,,0,13166.9,
 top_place_11,bev_gather,placed,60.5,0,,3,,12820.4,55.29
 clock_tree_01,bev_gather,routed,30.1,0,5.0,,0,,
+signoff_12_bank,bev_bank,signoff,29.7,0,7.4,,0,2098.1,
+signoff_12_top,bev_gather,signoff,45.7,0,4.0,,0,13274.8,
+release_05_bank,bev_bank,release,29.7,0,7.4,,0,2098.1,
+release_05_top,bev_gather,release,45.7,0,4.5,,0,13276.0,
+clock_tree_02_nospare,bev_gather,routed,42.8,0,5.1,,0,13067.5,
