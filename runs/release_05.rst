@@ -204,6 +204,13 @@ Hand-off 05's byte for byte, so the spares leave the abstracts'
 obstructions as they were. The written constraints hold the same budgets
 and differ only in the register whose clock pin they refer to.
 
+``make worst-paths`` wrote ``runs/worst_paths_05.rst`` from the release
+run: the top's worst setup paths are the projection lanes' multipliers
+(+45.7 ps), its worst hold paths a park RAM's write address and direct
+hops in the ring and the lanes (+4.5 to +4.6 ps), and the bank's worst
+hold paths the fill data into ``u_ram0`` (+7.4 ps). The hierarchy clock
+table of the release stands in ``runs/hierarchy_clock_05.txt``.
+
 ``make release-pictures PICTURE_RUN="Release 05"`` drew
 ``runs/pictures/release_05_*`` from the release build, the spare cells in
 yellow. The top's global route has 0.20% of its gcells over capacity
