@@ -370,9 +370,9 @@ with the macro's and the banks' SPEF read with their coupling capacitances
 kept, at the chip's own timing windows, setup at SS and hold at FF. The
 top's M7 wires over a bank also couple to the bank's M6 wires below them,
 which neither level's SPEF holds, so the macro must be extracted flat with
-its banks or that coupling added. The hold paths from ``cell_in_data`` at
-the top (+3.7 ps at sign-off) and from ``fill_data`` in the bank (+3.6 ps)
-have the least in hand.
+its banks or that coupling added. The worst hold paths of release 1.3 at sign-off are a park RAM's write
+address at the top (+4.5 ps) and the fill data into ``u_ram0`` in the bank
+(+7.4 ps), and these have the least in hand.
 
 14. Not checked
 ===============
