@@ -216,6 +216,12 @@ table of the release stands in ``runs/hierarchy_clock_05.txt``.
 yellow. The top's global route has 0.20% of its gcells over capacity
 (0.10% in release 1.2).
 
+``make coupling-screen`` on the release's layouts (a screen, not an
+analysis, as in Crosstalk 01) ranks the same kinds of nets first: at the
+top the M7 wires of ``u_bank0``'s nets over the banks, up to 0.874 of
+their capacitance coupled, 671 of 19,452 ranked nets over 0.7; in the
+bank wires on M5 near its input and fill paths, up to 0.791.
+
 The top's pin stage now takes ``flow/top/released_pins.csv`` into its
 stamp. On a kept build, ``make build/bev_gather/flow/2_pins.odb`` did
 nothing; after a comment line was added to the table it redid the stage,
