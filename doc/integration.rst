@@ -28,7 +28,9 @@ The integration provides two clocks and two resets.
    ===============  ==========================================================
    Pin              Requirement
    ===============  ==========================================================
-   ``core_clk``     943 ps or slower in function, 10 ns in scan shift
+   ``core_clk``     943 ps or slower in function, within the bound of the
+                    interface specification, section 2, while a commit is in
+                    progress; 10 ns in scan shift
    ``ring_clk``     5 ns or slower in function, 10 ns in scan shift; no phase
                     relation to ``core_clk`` is assumed
    ``core_rst_n``   active low, may be asserted and released at any time;
@@ -40,7 +42,8 @@ The integration provides two clocks and two resets.
 A reset of one domain alone is allowed at any time, in traffic. The
 interface specification, sections 2.2 and 2.3, says what each one clears
 and keeps. The NoC needs no reset of its own when the core is reset: fills
-that it still owes are accepted and dropped.
+that it still owes are accepted and dropped, if they were requested within
+the last 255 core resets (interface specification, section 6.3).
 
 3. Start-up
 ===========
@@ -82,7 +85,7 @@ particular, a tile has a stride of 15 pixels, with pixel (0, 0) of tile
 (tx, ty) at image pixel (15 tx, 15 ty); the 128 beats of one tile are sent
 in order and not interleaved with another tile's; and every beat carries the
 request's slot and epoch unchanged in ``tile_fill_tag``. Tiles may return in
-any order.
+any order. A fill must not be owed across more than 255 core resets.
 
 6. Safety monitor
 =================

@@ -34,7 +34,10 @@ The design has two clocks, which are asynchronous to each other.
    ``ring_clk``   5.0 ns       ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
    =============  ===========  =================================================
 
-In scan shift both clocks run at 10 ns.
+While a commit is in progress, the ``core_clk`` period must be below a
+third of the ``ring_clk`` period. ``core_clk`` may stop only while no commit
+is in progress, and ``ring_clk`` may stop at any time. In scan shift both
+clocks run at 10 ns.
 
 2.1 Reset timing
 ----------------
@@ -84,18 +87,20 @@ after the reset until the next commit completes. A commit whose request is
 still raised when the core leaves reset is taken then, so a commit in
 flight across a core reset completes; the host may commit again at any time. Cells that were accepted
 before the reset are lost, and no output is produced for them. Fill beats
-that were requested before the reset are accepted after it and dropped.
+that were requested before the reset are accepted after it and dropped, if
+they were requested within the last 255 core resets (section 6.3).
 
 2.3 Ring reset alone
 --------------------
 
-A ring reset clears the ring node (its byte position and any packet in
-progress) and lowers the commit request. The shadow registers have no reset
-and keep their values, except ``camera_enable``, which returns to 0x003F
-(section 2.1). The core keeps its active configuration and goes on
-working. A commit that was in progress completes on the core side or is
-never taken; in both cases the active configuration is either the old one
-or a complete copy of the shadow registers, never a mixture.
+A ring reset clears the ring node (its byte position, any packet in
+progress and every byte not yet forwarded) and lowers the commit request.
+The shadow registers have no reset and keep their values, except
+``camera_enable``, which returns to 0x003F (section 2.1). The core keeps its
+active configuration and goes on working. A commit that was in progress
+completes on the core side or is never taken. Within the clock bound of
+section 2, the active configuration is in both cases either the old one or
+a complete copy of the shadow registers, never a mixture.
 
 3. Ports
 ========
@@ -341,9 +346,12 @@ reciprocal products of each lane) carries a mod-3 residue check on its full
 product. ``alarm_p`` and ``alarm_n`` form a two-rail pair: complementary
 values mean no fault, equal values mean a fault. While points flow, the pair
 follows the checker tree and takes either complementary value. It is (0, 1)
-during a core reset and while the lanes are idle. After a fault both are
-held at 1 until a core reset. A faulty product shows on the pair at most 16
-cycles after its point entered the lane.
+from the edge after the one that enters a core reset until the core leaves
+reset, and while no point is in a lane, also while cells wait for tiles.
+After a fault both are held at 1 until a core reset. A faulty product shows
+on the pair at most 16 cycles after its point entered the lane (with the
+lanes idle, a point enters its lane in the cycle after its cell is
+accepted).
 
 The self-test register inverts bit 0 of one product of one lane on every
 point that the lane steps, which the check must report. The inverted
@@ -372,8 +380,8 @@ acts on a packet whose node field is its own (1 for this unit).
    ====  =========================================================
 
 The operations are write (1), read (2) and commit (3). Operation 0 is
-forwarded and ignored. A write sets the shadow register and is forwarded
-unchanged. A read is forwarded with bytes 2 and 3 replaced by the shadow
+forwarded and ignored. A write sets the shadow register when its fourth
+byte is received, and is forwarded unchanged. A read is forwarded with bytes 2 and 3 replaced by the shadow
 register's value. A commit takes effect once its fourth byte has been received, and
 is forwarded only after the core has taken the configuration, so its
 return tells the host that the commit is complete.
@@ -419,6 +427,10 @@ acknowledge form a four-phase level handshake, so the copy happens exactly
 once for each commit packet. Each bank mask must be non-zero for every
 enabled camera that a cell names. The bank mask of a disabled camera may
 take any value, zero included.
+
+A commit keeps the resident tiles, so ``image_width`` and ``image_height``
+may change only in a commit between the last cell of one frame parity and
+the first cell of the other.
 
 9. Tile cache
 =============

@@ -152,7 +152,8 @@ clock-gated word, because it is the one shadow register with a reset. It
 needs no clock gate of its own, so its flops join existing ``ring_clk``
 leaves and the ring's scan chains. Its reset acts only once the commit
 request has been low for one ``ring_clk`` cycle, which is longer than the
-request's synchronizer takes in the core. A ring reset during a commit
+request's synchronizer takes in the core within the clock bound of the
+interface specification, section 2. A ring reset during a commit
 therefore never changes it under a copy, and a reset of the minimum length
 still sets it. The active copy takes the top six bits of the geometry word,
 behind the same clock gate and copy enable as the other active registers,
