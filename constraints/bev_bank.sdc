@@ -16,9 +16,9 @@
 #   far return     300 um of M7 83, top input buffer 35, setup 25,
 #                  late derate 7                                    = 150
 #   -max           (943 - 30 uncertainty) / 2, rounded down         = 450
-#   near input     clock to output 26 x 0.95, wire 1, less 20 of
-#                  skew between the levels                          =   5 -> 0
-#   near return    wire 1, hold 0, less 20 of skew                  = -19 -> -20
+#   near input     clock to output 26 x 0.95, wire 1, less 30 of
+#                  skew between the levels                          = -25
+#   near return    wire 1, less 21 of skew                          = -20
 #   test inputs    top budget 470, channel wire 130                 = 600
 #   scan outputs   top port budget 470, 300 um of M7 83, top output
 #                  buffer 50, late derate 30, rounded up            = 700
@@ -31,9 +31,12 @@
 # Mode
 # ----------------------------------------------------------------------------
 
-# Signoff names the mode. The layout flow reads the file with none, which
-# times the functional clock and leaves scan_en free, so that shift paths
-# get hold repair too.
+# Sign-off and every layout stage name the mode, the layout stages func.
+# Only synthesis reads the file with none, which gives the layout mode: the
+# functional clock with scan_en free. Shift mode is timed at sign-off
+# alone. Func mode still times hold at every scan input, because one of the
+# scan flop's hold arcs on SI has no condition, so the layout's hold repair
+# covers the scan hops.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE

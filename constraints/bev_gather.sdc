@@ -6,9 +6,12 @@
 # Mode
 # ----------------------------------------------------------------------------
 
-# Signoff names the mode. The layout flow reads the file with none, which
-# times the functional clocks and leaves scan_en free, so that shift paths
-# get hold repair too.
+# Sign-off and every layout stage name the mode, the layout stages func.
+# Only synthesis reads the file with none, which gives the layout mode: the
+# functional clocks with scan_en free. Shift mode is timed at sign-off
+# alone. Func mode still times hold at every scan input, because one of the
+# scan flop's hold arcs on SI has no condition, so the layout's hold repair
+# covers the scan hops.
 set mode layout
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -154,12 +157,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0   $core_scan_out
 
   # Outside shift, scan_en is 0 (by the case analysis above in func; the
-  # layout mode leaves it free only so that shift paths get hold repair),
-  # and a scan mux with its select at 0 passes D: no value on a scan input
-  # reaches a register, and a scan output carries no function. Their setup
-  # is timed in shift mode at its own clock. The banks' scan_in pins, whose
-  # timing view cannot see the case analysis, made this path the worst of
-  # the func mode (Top route 01). Hold stays timed.
+  # layout mode, which synthesis reads before any scan flop exists, leaves
+  # it free), and a scan mux with its select at 0 passes D: no value on a
+  # scan input reaches a register, and a scan output carries no function.
+  # Their setup is timed in shift mode at its own clock. The banks' scan_in
+  # pins, whose timing view cannot see the case analysis, made this path
+  # the worst of the func mode (Top route 01). Hold stays timed.
   set_false_path -setup -from $core_scan_in
   set_false_path -setup -to $core_scan_out
 }

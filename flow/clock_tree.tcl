@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl: clock trees, then setup and hold repair
+# clock_tree.tcl: clock trees, then setup repair
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]

@@ -148,10 +148,11 @@ proc floorplan_figure {name} {
   return [$property getValue]
 }
 
-# Placement repairs and reports setup in the functional mode, in which the
-# constraints hold scan_en and test_mode at 0: the scan enable's tree is
-# timed in shift mode at 10 ns, and its hold repair comes with the clock
-# tree. A constraint that matches nothing or does nothing stops every stage.
+# Every stage repairs and reports in the functional mode, in which the
+# constraints hold scan_en and test_mode at 0. Its hold checks take in the
+# scan inputs, so the hold repair after global route covers the scan hops.
+# The scan enable's tree and shift mode are timed only at sign-off. A
+# constraint that matches nothing or does nothing stops every stage.
 proc read_timing {} {
   global platform
   set ::SIGNOFF_MODE func

@@ -46,8 +46,9 @@ The following table gives the figures of the routed bank.
    Power (workload, TT)              36.1 mW
    ================================  ==================================
 
-The 1,441 hold buffers serve mostly the shift paths, which the layout mode
-leaves open to hold repair, and the RAM inputs with their 50 ps of hold.
+The 1,441 hold buffers serve mostly the scan hops and the RAM inputs with
+their 50 ps of hold. The run read the functional mode, whose hold checks take
+in the scan inputs through the scan flop's unconditioned hold arc on SI.
 The routed abstract is byte for byte the placed one that the top was laid
 out with (``bev_bank_routed.lef``). The run's 10 ps hold margin was kept for
 the flat reading at the top.

@@ -64,7 +64,7 @@ scheme = "qualified"
 from   = ["u_ring.gen_shadow_camera*.q*", "u_ring.u_origin_*.q*", "u_ring.u_grid_shift.q*",
           "u_ring.u_pillar_step.q*", "u_ring.u_image_*.q*", "u_ring.u_depth_*.q*",
           "u_ring.u_self_test.q*", "u_ring.shadow_camera_enable_q*"]
-reason = "shadow words stay still while the request is up, and the core copies them only under the synchronized request; the camera enable's ring reset waits until the request is low"
+reason = "shadow words stay still while the request is up, and the core copies them only under the synchronized request; the camera enable's ring reset waits one ring_clk cycle after the request is low, which outlasts the core's request synchronizer while the core_clk period is below a third of the ring_clk period (interface specification, section 2)"
 
 [[crossing]]
 scheme = "reset"
@@ -101,8 +101,11 @@ reason    = "the reciprocal's first exponent stage is the one register element o
 [[allow]]
 what   = "unread_input"
 names  = ["cell_in_data[43]", "cell_in_data[44]", "cell_in_data[45]", "cell_in_data[46]",
-          "cell_in_data[47]", "cell_in_data[48]", "cell_in_data[49]", "cell_in_data[5*]",
-          "cell_in_data[6*]"]
+          "cell_in_data[47]", "cell_in_data[48]", "cell_in_data[49]", "cell_in_data[50]",
+          "cell_in_data[51]", "cell_in_data[52]", "cell_in_data[53]", "cell_in_data[54]",
+          "cell_in_data[55]", "cell_in_data[56]", "cell_in_data[57]", "cell_in_data[58]",
+          "cell_in_data[59]", "cell_in_data[60]", "cell_in_data[61]", "cell_in_data[62]",
+          "cell_in_data[63]"]
 reason = "reserved field: bits 63:43 of the cell word are ignored"
 
 # ----------------------------------------------------------------------------
