@@ -15,16 +15,16 @@ bev_bank,timed_endpoints,8020
 bev_bank,wire_length_um,115287
 bev_gather,bench_bank_latency_spread,0
 bev_gather,bench_cycles_per_cell,8
-bev_gather,cell_area_um2,13276
+bev_gather,cell_area_um2,13275.3
 bev_gather,core_area_um2,46911.2
 bev_gather,die_area_um2,108712
 bev_gather,excepted_endpoints,7150
 bev_gather,exceptions,14
-bev_gather,hold_slack_ns,0.004534
+bev_gather,hold_slack_ns,0.004532
 bev_gather,max_delays_ns,15.943
 bev_gather,period_ns,0.943
 bev_gather,power_mw,144.168
-bev_gather,setup_slack_ns,0.045664
+bev_gather,setup_slack_ns,0.045673
 bev_gather,synth_cells,70106
 bev_gather,timed_endpoints,62634
-bev_gather,wire_length_um,808863
+bev_gather,wire_length_um,808823
