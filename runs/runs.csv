@@ -56,3 +56,10 @@ signoff_12_top,bev_gather,signoff,45.7,0,4.0,,0,13274.8,
 release_05_bank,bev_bank,release,29.7,0,7.4,,0,2098.1,
 release_05_top,bev_gather,release,45.7,0,4.5,,0,13276.0,
 clock_tree_02_nospare,bev_gather,routed,42.8,0,5.1,,0,13067.5,
+signoff_13_bank,bev_bank,signoff,29.7,0,7.4,,0,2098.1,
+signoff_13_top,bev_gather,signoff,45.7,0,4.5,,0,13276.0,
+eco_04_nolist,bev_gather,routed,45.7,0,4.0,,0,,
+signoff_14_bank,bev_bank,signoff,29.7,0,7.4,,0,2098.1,
+signoff_14_top,bev_gather,signoff,45.7,0,4.5,,0,13275.3,
+release_06_bank,bev_bank,release,29.7,0,7.4,,0,2098.1,
+release_06_top,bev_gather,release,45.7,0,4.5,,0,13275.3,
