@@ -264,8 +264,9 @@ change for each endpoint or pin under the stage's margins: a delay cell
 ahead of a hold endpoint, the slowest cell of a late path one drive
 stronger, and the driver of a pin over its slew or capacitance limit one
 drive stronger. The list is committed, and ``make route`` applies it, so a
-rebuild from a clean checkout gives the same layout. ECO 01 is the first
-such round.
+rebuild from a clean checkout gives the same layout. A list is planned
+from the layout that it changes, with the list empty: the release's list
+is ECO 04's.
 
 A late netlist change of the top can go through the logic patch
 (``flow/patch.mk``, with ``TOP_ECO = patch``). Release 1.1 was made so. Its base is the top of the
