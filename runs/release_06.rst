@@ -114,4 +114,5 @@ Power 03, Clock tree 02 and the coupling screen were not repeated: the
 bank is unchanged, and the top differs by ten delay cells. The power
 figures of release 1.3 stay Power 03's, on Signoff 12's layouts. The trial
 global route's overflow of 6 and the top clock tree's row stand in
-``signoff/pending`` as they were. ``make ci`` was not run in this round.
+``signoff/pending`` as they were. CI ran on a clean checkout of cd3eef2
+(CI 04: 29 of 29 in 1,191 s).
