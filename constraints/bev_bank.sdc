@@ -16,14 +16,16 @@
 #   far return     300 um of M7 83, top input buffer 35, setup 25,
 #                  late derate 7                                    = 150
 #   -max           (943 - 30 uncertainty) / 2, rounded down         = 450
-#   near input     clock to output 26 x 0.95, wire 1, less 30 of
-#                  skew between the levels                          = -25
+#   near input     clock to output 26 x 0.95, wire 1, less 30 with
+#                  the bank late, less 20.7 of margin               = -25
 #   near return    wire 1, less 21 of skew                          = -20
 #   test inputs    top budget 470, channel wire 130                 = 600
 #   scan outputs   top port budget 470, 300 um of M7 83, top output
 #                  buffer 50, late derate 30, rounded up            = 700
 #
-# An even split leaves the top over 240 ps at the far bank and the bank
+# The near input's margin covers input registers clocked ahead of the mean
+# arrival that the budgets count from, and a top tree that moves the bank
+# late. An even split leaves the top over 240 ps at the far bank and the bank
 # 463 ps from pin to register. The scan and test ports run straight to the
 # top's own test ports, so they carry that port's budget plus the wire.
 

@@ -370,8 +370,9 @@ the nearest at FF.
    ==========================  =======  =======  ===============================================
    ``req_*``, ``fill_*``,      450 ps   -25 ps   far path 208 ps (clock to output 70, driver 45,
    ``core_rst_n``                                300 um of M7 83, derate 10); (943 - 30) / 2
-                                                 rounded down; near path 5 ps less 30 ps of
-                                                 skew between the levels
+                                                 rounded down; near path 25.7 ps (clock to
+                                                 output 26 x 0.95, wire 1) less 30 ps with the
+                                                 bank late and 20.7 ps of margin
    ``ret_*``                   450 ps   -20 ps   far path 150 ps; near path 1 ps of wire less
                                                  21 ps of skew between the levels
    ``scan_out``                700 ps   -20 ps   the top's scan port budget 470, 300 um of M7
@@ -382,10 +383,18 @@ the nearest at FF.
 
 The ``-min`` figures fix a clock window. At FF, every bank register's clock
 less the clock of its partner registers at the top must lie between -20 ps
-(the bank early, which ``ret_*`` allows) and +30 ps (the bank late, which
-the inputs allow). At SS the skew must stay within the margin of each
-``-max`` derivation, which is 242 ps with the bank early on the inputs and
-300 ps with the bank late on ``ret_*``.
+(the bank early, which ``ret_*`` allows) and +30 ps (the bank late). At SS
+the skew must stay within the margin of each ``-max`` derivation, which is
+242 ps with the bank early on the inputs and 300 ps with the bank late on
+``ret_*``.
+
+The near path and the late bound give the inputs -4.3 ps, and their
+``-min`` of -25 ps keeps 20.7 ps of margin below that. The inputs therefore
+meet hold at FF with the bank's mean clock arrival up to 50.7 ps behind
+its partners. Part of the margin covers input registers clocked ahead of
+that mean, from which the budgets count. Every bank's registers lie within
+7.1 ps of one another at FF (Release 06), so at least 13.6 ps remains for
+a top clock tree that moves a bank later than the window allows.
 
 The window was first set at -20 to +5 ps, with the inputs' ``-min`` at
 0 ps. A tree balanced on the banks' own buffering (Top route 07) clocks

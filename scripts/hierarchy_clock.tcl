@@ -87,11 +87,8 @@ if {$corner eq "combined"} {
     puts $table $line
   }
 
-  # Clock window of the bank's port registers (block specification, section
-  # 6.6). At FF the -min budgets allow the bank 20 ps early (ret_*) and
-  # 30 ps late (the near path of req_*, fill_* and core_rst_n). At SS the
-  # skew must stay within the margin of each -max derivation: 242 ps early
-  # on the inputs and 300 ps late on ret_*.
+  # Clock window of the bank's port registers at FF and the -max margins at
+  # SS, as the block specification gives them in section 6.6.
   set window {-20.0 30.0}
   set margins {input -242.0 output 300.0}
   set missed {}
