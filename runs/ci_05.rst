@@ -18,9 +18,8 @@ script changed. Two runs confirmed that on clean clones of a0015c9.
    ci took 1208 s
    29 passed, 0 failed
 
-The checks are those of CI 04. Synthesis of the bank ran again because
-its constraint file changed. The longest checks were the top's bench
-(497 s), the bank's bench (302 s) and the top's early sign-off (143 s).
+The checks are those of CI 04. The longest were the top's bench (497 s),
+the bank's bench (302 s) and the top's early sign-off (143 s).
 
 ``make -j 2 route`` in an empty build folder took 255 s, and ``make
 release-sums-check`` then found all eight routed views (DEF, netlist, SPEF
