@@ -146,6 +146,20 @@ def test_bounds_height(v, inside):
     assert (project_sample(config, 0, (0, v, 100)) is not None) == inside
 
 
+@pytest.mark.parametrize("z, u, inside", [
+    (32767, None, False), (-32768, 65536, True), (-1000, 129072, True), (-65, 130942, True),
+    (-64, 130944, False),
+])
+def test_bounds_wide_image(z, u, inside):
+    # u = 2 Z + 131072 at depth 32, against a right edge at 2046 x 64
+    config = Config(image_width=2047, image_height=2047)
+    config.matrix[0] = [0, 0, 1024, 16384, 1024, 0, 0, 0, 0, 0, 0, 8]
+    sample = project_sample(config, 0, (100, 0, z))
+    assert (sample is not None) == inside
+    if inside:
+        assert 64 * (15 * sample.tile_x + sample.pixel_x) + sample.frac_x == u
+
+
 @pytest.mark.parametrize("x0, tile, offset", [
     (0, 0, 0), (14, 0, 14), (15, 1, 0), (29, 1, 14), (30, 2, 0), (44, 2, 14), (45, 3, 0),
     (315, 21, 0), (317, 21, 2),
